@@ -1,0 +1,712 @@
+.. =============================================================================
+.. specification.rst    Joliet-CIX block specification
+.. =============================================================================
+
+==========================
+Joliet-CIX Specification
+==========================
+
+Joliet-CIX is the capture index builder of a 400GbE packet recorder. One
+instance serves one port. For each packet that the storage writer commits, it
+links the packet to the previous packet of its flow and appends the packet to
+a time-ordered tree of leaf and interior pages, which it streams to the storage
+DMA together with the flow heads that fall out of its table. The block is
+implemented flat in ASAP7 at SS, 0.63 V and 100 C, with clk_core at 1.12 ns,
+about 50,000 placed cells and 12 SRAM macros. Ports, stream formats and
+registers are given in the Joliet-CIX Interface.
+
+
+1 Function
+==========
+
+1.1 Data Flow
+-------------
+
+A descriptor enters on clk_line, crosses into clk_core through the descriptor
+FIFO and is read by the bucket engine. The engine hashes the flow digest into
+a bank, a set and a tag, reads the set's bucket, and merges the new packet into
+it. From that merge come three results: the response to the writer, a leaf
+entry for the index builder, and at times an eviction record for the egress
+packer. The builder fills leaf pages, seals them, and promotes the first key of
+each sealed page into two interior levels. The egress packer sends sealed pages
+and eviction records to the DMA. The index is cut into segments, each a
+complete tree with its own level-2 page.
+
+The units are listed below in data-flow order.
+
+==================  ====================  ==========  ==========================================
+Unit                Module                Domain      Function
+==================  ====================  ==========  ==========================================
+Descriptor ingress  cix_ingress           line        input slice, FIFO write side
+Descriptor FIFO     cix_desc_fifo         line/core   64 x 128 bits in two regfile macros
+Bucket engine       cix_bucket_engine     core        hash, insert window, merge, write-back
+Hash                cix_hash              core        keyed Feistel mix of the digest
+Index builder       cix_index_builder     core        leaf entries, seals, promotion
+Segment control     cix_segment_control   core        segment ends, seed switch, flush
+Egress packer       cix_egress_packer     core        beat interleave onto AXI4-Stream
+Response FIFO       cix_response_fifo     core/line   16 x 48 bits in flops, output slice
+Registers           cix_ahb_regs          hclk        AHB-Lite slave, configuration
+Counters            cix_counters          core        counters, configuration handshakes
+Clocking            cix_occ,              each        OCCs, hclk test mux, reset synchronizers
+                    cix_clock_mux,
+                    cix_reset_sync
+==================  ====================  ==========  ==========================================
+
+1.2 Hash
+--------
+
+The 32-bit digest is mixed with the 32-bit seed by three Feistel rounds on
+16-bit halves. The round function ANDs two rotated copies of the keyed half,
+so the mix is nonlinear and the sets of digests that share a bucket change
+with the seed. A linear mix would keep the same collision sets under every
+seed. Each round is invertible, so for a fixed seed the hash value identifies
+the digest, and bank, set and tag together identify the flow.
+
+The round keys are taken from the seed as below, with rotl16 a left rotation
+of a 16-bit value.
+
+=====  ==========================
+Round  Key
+=====  ==========================
+0      k0 = seed[15:0]
+1      k1 = seed[31:16]
+2      k2 = seed[15:0] ^ seed[31:16]
+=====  ==========================
+
+With L0 = digest[31:16] and R0 = digest[15:0], each round i computes:
+
+.. code-block:: text
+
+   x       = R[i] ^ k[i]
+   F       = (rotl16(x, 1) & rotl16(x, 8)) ^ rotl16(x, 2)
+   L[i+1]  = R[i]
+   R[i+1]  = L[i] ^ F
+
+The hash is h = {L3, R3}. The fields are bank = h[1:0], set = h[9:2] and
+tag = h[31:10] (22 bits). For example, digest 0x12345678 gives h = 0x5D6F3C64
+(bank 0, set 25, tag 0x175BCF) under seed 0, and h = 0x471EF013 (bank 3,
+set 4, tag 0x11C7BC) under seed 0xDEADBEEF.
+
+1.3 Bucket Table and Insert
+---------------------------
+
+The flow table holds 2,048 flow heads as 4 banks of 256 buckets. A bucket is
+one 128-bit word holding two ways, and each way is one flow head.
+
+=======  ==========  =====  ==============================================
+Bits     Field       Width  Meaning
+=======  ==========  =====  ==============================================
+127:64   way1        64     second way, same layout as way0
+63       valid       1      the way holds a flow head
+62       recent      1      the way was hit or filled by the bucket's
+                            last update
+61:40    tag         22     tag of the flow
+39:0     offset      40     storage offset of the flow's last packet
+=======  ==========  =====  ==============================================
+
+Each insert reads the bucket at (bank, set), compares the tag with both ways,
+and writes the bucket back. The rules are listed below, tried in order. A
+newly written way is {valid 1, recent 1, tag, offset}.
+
+=================================  ================================  =========================
+Case                               Bucket update                     Result
+=================================  ================================  =========================
+hit: a valid way has the tag       that way takes the new offset,    found 1, predecessor =
+(way 0 tried first)                recent 1 on it, 0 on the other    the way's old offset
+miss, a way is invalid             fill the invalid way (way 0       found 0, predecessor 0
+                                   first), recent 0 on the other
+miss, both ways valid              replace the way with recent 0     found 0, predecessor 0,
+                                   (way 0 if both are equal),        evicted 1, one eviction
+                                   recent 0 on the other             record of the old head
+=================================  ================================  =========================
+
+The table is kept from one segment to the next, since storage offsets are
+global. It is cleared only after a core reset and flushed only at a seed
+change.
+
+1.4 Responses and Leaf Entries
+------------------------------
+
+Each insert issues one response {sequence, evicted, found, predecessor} and
+one leaf entry. The response word and the rule of its sequence field are given
+in the Joliet-CIX Interface, section 3.2. The leaf entry is the descriptor word
+as accepted, {timestamp[55:0], offset[39:0], digest[31:0]}.
+
+1.5 Eviction Records
+--------------------
+
+An eviction record carries a flow head that leaves the table, either replaced
+by an insert or sent by a flush. Its fields are listed below.
+
+=======  ========  =====  =========================================================
+Bits     Field     Width  Meaning
+=======  ========  =====  =========================================================
+127:121  reserved  7      zero
+120      flush     1      1 for a record of a seed-change flush
+119:104  segment   16     low 16 bits of the number of the segment that issued it
+103:72   seed      32     seed under which the head was hashed
+71:64    set       8      set of the bucket
+63:62    bank      2      bank of the bucket
+61:40    tag       22     tag of the head
+39:0     offset    40     storage offset of the flow's last packet
+=======  ========  =====  =========================================================
+
+Since the hash is invertible, bank, set, tag and seed give back the digest.
+Records of inserts are issued in insert order. The segment number is 0 after a
+core reset and adds one at each segment end.
+
+1.6 Leaf Pages
+--------------
+
+A leaf page holds 512 entries (8 KB) in two macros. Entry 2k of a page is
+written to the first macro (X0) at address k and entry 2k+1 to the second (X1)
+at address k, so beat k of the page is {X1[k], X0[k]}. There are two leaf pages
+(A and B). Entries fill one page while the other drains.
+
+A page seals when its 512th entry is written, or at a segment end when it holds
+at least one entry. A sealed page drains its written entries only, beat by
+beat, and ends with a half beat when it holds an odd number of entries. A
+page takes new entries only after its previous contents have drained, so no
+entry is overwritten before it has left. Leaf pages are numbered from 0 within
+each segment.
+
+1.7 Interior Levels
+-------------------
+
+Each sealed leaf page is promoted into level 1, and each sealed level-1 page
+into level 2. An interior entry describes one child page by its first key,
+its number in the segment and its count of written entries. Its fields are
+listed below.
+
+=======  ===============  =====  ===================================================
+Bits     Field            Width  Meaning
+=======  ===============  =====  ===================================================
+127:72   first_timestamp  56     timestamp of the child's entry 0
+71:32    first_offset     40     offset of the child's entry 0
+31:16    child_page       16     child's page number in the segment
+15:0     child_entries    16     child's written entries (1 to 512)
+=======  ===============  =====  ===================================================
+
+A level-1 entry describes a leaf page, and a level-2 entry describes a level-1
+page. Each level has one macro, which holds one page of 256 entries (4 KB).
+Entry j of a page is at address j, and beat k of the page is entries 2k and
+2k+1.
+
+A level-1 page seals when its 256th entry is written, or at a segment end. A
+level-2 page seals only at a segment end. One level-2 page therefore covers
+at most 256 level-1 pages, or 65,536 leaf pages, and this is the upper limit
+of SEGMENT_PAGES. An interior page drains after it seals. Since each level
+has only one page, a promotion whose address the draining page has not yet
+read waits, and the FIFO read waits behind it.
+
+1.8 Segments
+------------
+
+A segment is one complete tree. It ends when its N-th leaf page seals, where
+N is SEGMENT_PAGES plus one, or when a ROLLOVER command arrives. The rules for
+taking both settings are given in the Joliet-CIX Interface, section 5.5. A
+segment ended by page count holds exactly N x 512 leaf entries when
+SEGMENT_PAGES is not written during it, because no insert is started for the
+next page while the open page is the last of the segment.
+
+At a segment end the steps below run in order.
+
+#. FIFO reads stop.
+#. Inserts in flight land, until the insert window is empty.
+#. The open leaf page seals, if it holds an entry, once the other leaf page
+   has drained.
+#. If a new seed is pending, the table is flushed (section 1.9).
+#. An eviction record left without a partner goes out as a half beat.
+#. The level-1 page seals and is promoted, then the level-2 page seals,
+   each only if it holds an entry.
+#. The segment control waits until all beats of the segment have left.
+#. The pending seed becomes the seed in use, the segment number adds one,
+   and FIFO reads resume.
+
+All beats of a segment therefore leave before any beat of the next. The
+level-2 TLAST is the last beat of a segment that holds any leaf entry. A
+segment end with no entry at all (an empty segment) seals no page, but still
+flushes a pending seed and counts in SEGMENTS.
+
+1.9 Seed Change and Flush
+-------------------------
+
+A new seed is taken at a segment end, because a bucket hashed with one seed
+cannot be found with another. The flush sends each valid head of the table as
+an eviction record with flush set, the old seed and the number of the closing
+segment, and then clears the bucket. The flush visits set 0 to 255. For each
+set it takes bank 0 to 3, and in each bucket way 0 before way 1. A full table
+gives 2,048 flush records. They follow the insert records of the segment on
+tdest 3, in the same packet.
+
+The window is empty before the flush starts, and the seed switches only after
+the flush. No write-back of the closing segment can land on a flushed set, and
+no insert of the next segment can match an old-seed entry.
+
+1.10 Table Clear
+----------------
+
+After a core reset the four banks are cleared in parallel, one set per cycle,
+which takes 256 clk_core cycles. A cleared way is all zeros. The first FIFO
+read waits for the clear, and desc_ready is low until it has finished.
+
+1.11 Egress Arbitration
+-----------------------
+
+The packer chooses among the four destinations for each beat. When leaf and
+eviction beats both wait, they alternate. Level-1 and level-2 beats take the
+cycles that neither uses. At the required rate of 1.5 core cycles per
+descriptor nearly all inserts evict, and the egress carries about 0.67 beats
+per cycle, well under the one beat per cycle that the port can take (section
+7.2).
+
+
+2 Pipeline
+==========
+
+2.1 Stages
+----------
+
+Each insert passes the six stages below, one clk_core cycle each.
+
+=====  =====  ==========================================================================
+Cycle  Stage  Work
+=====  =====  ==========================================================================
+1      F      FIFO read, with a window entry, a leaf slot, an eviction slot and a
+              response slot reserved for the insert
+2      H      seeded hash registered, window entry allocated
+3      R      read address into the bank macro
+4      M      bank word selected 4:1 and registered, match vector against older
+              window entries formed
+5      C      forward select, tag compare and way merge in one cycle, result into the
+              window entry, response, leaf entry and eviction record issued
+6      W      response written into the response FIFO, write-back to the bank in the
+              first cycle in which the bank has no read
+=====  =====  ==========================================================================
+
+A descriptor read from the FIFO reaches the response FIFO in 6 cycles, against
+the 8 allowed by the writer, which holds the packet header until then. The two
+spare cycles leave room for one repeater stage that the floorplan may need. An
+RTL assertion checks the 8-cycle bound in all simulations.
+
+2.2 Insert Window and Forwarding
+--------------------------------
+
+The insert window holds each insert from H until its write-back has landed.
+Its depth is the parameter INSERT_WINDOW, planned at 8 and legal from 6 to 12.
+At C an insert takes its bucket from the youngest older window entry with the
+same bank and set, or from the SRAM word when there is none. The match vector
+is formed at M, so the loop at C is a one-hot select, a 22-bit compare and the
+way merge. The merged bucket is in the window in the next cycle. A repeated
+bucket is therefore forwarded at any distance and does not stall.
+
+2.3 Bank Port and Stalls
+------------------------
+
+Each bank is a single-port macro. A read has priority over a waiting
+write-back in its bank, and write-backs to one bank land in age order. Reads
+do not wait, because at most one insert enters R in a cycle.
+
+All stalls are taken at the FIFO read. A descriptor is read only when a window
+entry, a leaf slot, an eviction slot and a response slot are all free, reads
+are not stopped by the segment control, and the table clear has finished. An
+insert that has been read therefore completes without waiting. When successive
+inserts keep using one bank, write-backs pile up, the window fills and the FIFO
+read waits one cycle per insert (a bank conflict).
+
+
+3 Memories
+==========
+
+3.1 Macros
+----------
+
+The block holds twelve kit macros, listed below. Each is used only through its
+wrapper (cix_sram_256x128 or cix_regfile_64x64).
+
+==================  =====  =================  ============  ==================  ============================
+Instance            Count  Kit cell           Size (um)     Clock               Word
+==================  =====  =================  ============  ==================  ============================
+u_bank0 to u_bank3  4      fakeram_256x128    16.72 x 84.0  clk_core            bucket {way1, way0}
+u_leaf_a0, a1       2      fakeram_256x128    16.72 x 84.0  clk_core            leaf entries 2k, 2k+1
+u_leaf_b0, b1       2      fakeram_256x128    16.72 x 84.0  clk_core            leaf entries 2k, 2k+1
+u_level1            1      fakeram_256x128    16.72 x 84.0  clk_core            level-1 entry
+u_level2            1      fakeram_256x128    16.72 x 84.0  clk_core            level-2 entry
+descriptor FIFO     2      fakeregfile_64x64  8.36 x 28.0   clk_line, clk_core  descriptor bits 63:0, 127:64
+==================  =====  =================  ============  ==================  ============================
+
+The bucket banks hold sets 0 to 255 of banks 0 to 3. Each leaf page is split
+over two macros by entry parity (section 1.6). Each interior level has one
+page in one macro. The descriptor FIFO is 64 words deep, written on clk_line
+and read on clk_core, with Gray-coded pointers crossing through two-flop
+synchronizers.
+
+3.2 Access Rules
+----------------
+
+The kit provides a typical timing view only. Timing through the macros is
+derated by 10%, and all figures that rest on them are estimates. The
+clock-to-output time of both macros is 218 ps with the derate.
+
+fakeram_256x128 has one port and no write mask. The RTL observes the rules
+below.
+
+* A write stores the whole 128-bit word.
+* Read data is valid only in the cycle after a cycle with ce high and we low,
+  so it is registered in that cycle (stage M and the page drains).
+* A macro is not read and written in the same cycle.
+* The regfile's write mask is driven all ones, and its read data is valid in
+  the cycle after the read enable.
+
+An interior macro can be filled and drained at once. A promotion write then
+takes the cycle, and the drain read follows in the next cycle, because the
+promotion is what the FIFO read waits on.
+
+3.3 Simulation Models
+---------------------
+
+The kit's Verilog model of fakeram_256x128 stores the OR of the new and the
+old word on a write, and drives its output unknown after any cycle without a
+read. A hit that replaces offset 0x1000 by 0x0800 would store 0x1800 in that
+model. The kit's Verilog model of fakeregfile_64x64 has ports that differ from
+its Liberty and LEF views. The testbench therefore uses the project's own
+models (tb/fakeram_256x128.v and tb/fakeregfile_64x64.v), which are named in
+the sign-off configuration for RTL and gate-level simulation. They store whole
+words, honour the regfile mask, start with unknown contents, and drive read
+data only in the cycle after a read, as the Liberty view implies.
+
+
+4 Clocks and Modes
+==================
+
+4.1 Clocks
+----------
+
+The four clocks are listed below. They are asynchronous to each other, and
+each crossing goes through a synchronizer or a handshake with qualified data.
+
+=========  =======  ===============  =====================================  ===========  ========
+Clock      Period   Source           Domain contents                        Setup unc.   Hold unc.
+=========  =======  ===============  =====================================  ===========  ========
+clk_core   1.12 ns  core PLL         FIFO read side, bucket engine, index   33.6 ps      8 ps
+                                     builder, packer, counters, response
+                                     FIFO write side
+clk_line   1.28 ns  front-end MAC    ingress slice, FIFO write side,        38.4 ps      8 ps
+                                     response FIFO read side and slice
+hclk       4.0 ns   fabric           AHB-Lite slave, configuration          120 ps       8 ps
+tclk       10 ns    test controller  every chain in shift, hclk domain in   300 ps       8 ps
+                                     capture, OCC control
+=========  =======  ===============  =====================================  ===========  ========
+
+Clocks are defined on their ports under the port names, in each mode in
+which they run. No generated clock is defined at an OCC or at the hclk mux.
+
+4.2 Modes
+---------
+
+The mode follows from test_mode and scan_en, as listed below.
+
+=======  =========  =======  =============================================================
+Mode     test_mode  scan_en  Clocks
+=======  =========  =======  =============================================================
+func     0          0        clk_core, clk_line and hclk (tclk for the test ports)
+shift    1          1        tclk on every register
+capture  1          0        clk_core and clk_line through their OCCs at full rate, tclk on
+                             the hclk domain
+=======  =========  =======  =============================================================
+
+In test mode the reset synchronizers are bypassed, so the reset ports drive
+the resets directly.
+
+4.3 On-Chip Clock Controllers
+-----------------------------
+
+Each fast domain has an OCC (cix_occ) at the root of its tree, u_occ_core for
+clk_core and u_occ_line for clk_line. Its output is
+(fast & fast_enable) | (tclk & tclk_enable).
+
+tclk_enable is the combination test_mode & scan_en and has no register. No
+power-up state can then leave tclk selected, and a tester that holds tclk low
+still lets the fast clock through in func. fast_enable is a register in the
+fast clock that changes only while the fast clock is low, and it is set only
+after tclk_enable has been seen low through a synchronizer. Neither side can
+cut a pulse of the other.
+
+In func the OCC passes its PLL clock once fast_enable has been set, a few
+fast cycles after power-up or after test_mode falls. In shift it passes tclk.
+In capture, the OCC whose test_occ input is set synchronizes the fall of
+scan_en into its fast clock, passes exactly one full pulse (two when
+test_occ_double is set), and then holds its output low until scan_en rises.
+The other OCC passes nothing. The OCC registers are not scan flops, since they
+make the test clocks. They need no reset because each settles from its static
+inputs within a few cycles.
+
+The hclk root is a static mux (cix_clock_mux, u_hclk_mux) on test_mode, which
+selects tclk in test mode. In shift and capture the timing constraints hold
+each fast_enable register output by case analysis, so that one clock passes
+each OCC.
+
+4.4 Tester Protocol
+-------------------
+
+The OCCs rely on the tester protocol below.
+
+#. test_mode, scan_en and the test_occ inputs change only while tclk is low.
+   The test_occ inputs stay static from the start of a shift until the end of
+   the capture that follows it.
+#. At most one of test_occ_core and test_occ_line is set in a pattern.
+#. For a fast capture, scan_en falls with tclk low, and tclk stays low until
+   the capture pulses have ended. The tester waits at least 20 ns (two tclk
+   periods) before it raises scan_en or pulses tclk. The pulses end within 8
+   cycles of the slower fast clock (10.24 ns).
+#. For an hclk capture, both test_occ inputs are low, and the capture is one
+   tclk pulse while scan_en is low.
+#. scan_en rises only after the fast side has turned off, which the wait of
+   step 3 ensures.
+#. After test_mode rises, the tester waits at least 20 ns before the first
+   tclk pulse, while the fast side stops (within 4 fast cycles).
+
+
+5 Resets
+========
+
+5.1 Structure
+-------------
+
+Each domain has its own active-low reset. rst_core_n and rst_line_n are
+asserted asynchronously and released through two flops in their own domain
+(cix_reset_sync). hresetn is released synchronously to hclk by the fabric, as
+AHB requires, so the AHB slave uses it without a synchronizer and takes a
+transfer in the first cycle after it. All other registers use a synchronous
+reset from a synchronized copy, because no ASAP7 scan flop has an asynchronous
+reset.
+
+A domain gets a synchronized copy of each other reset that must clear logic
+in it. The copies are listed below.
+
+==========  ========  ===================================================================
+Reset       Copy on   Clears
+==========  ========  ===================================================================
+rst_core_n  clk_core  all core logic, the core sides of both FIFOs, the counters
+rst_core_n  clk_line  ingress slice, descriptor FIFO write side, response FIFO read side
+                      and output slice
+rst_core_n  hclk      CORE_RESET, SEED, SEGMENT_PAGES, hclk side of the handshakes
+rst_line_n  clk_line  all line logic
+rst_line_n  clk_core  descriptor FIFO read side, response FIFO write side, its sequence
+                      and its reservations (held at least 8 clk_core cycles)
+hresetn     hclk      AHB slave and registers (used directly)
+hresetn     clk_core  core side of the configuration and counter handshakes
+==========  ========  ===================================================================
+
+A handshake output falls from a flop in its own clock at the first edge after
+the synchronized copy reaches that clock, and the logic behind the port is
+reset from that same copy. No raw asynchronous reset gates an output, because
+such a gate would change the output at any point of the neighbour's cycle.
+No port accepts a transfer that the block keeps while the logic behind it is
+in reset. The exact rule at the ports is given in the Joliet-CIX Interface,
+section 6.1.
+
+5.2 Reset of One Domain
+-----------------------
+
+The effect of each reset alone is listed below. The outcome at the ports is
+given in the Joliet-CIX Interface, section 6.2.
+
+==========  =============================================  =============================
+Reset       Cleared                                        Kept
+==========  =============================================  =============================
+rst_core_n  core logic, flow table (cleared again in 256   AHB registers other than SEED
+            cycles after release), pages, eviction queue,  and SEGMENT_PAGES
+            segment number, seed, both FIFOs on both
+            sides, counters, SEED and SEGMENT_PAGES
+rst_line_n  ingress, both FIFOs on both sides, response    flow table, pages, segment
+            sequence and reservations                      state, counters, egress
+hresetn     AHB slave, registers, both sides of the        configuration in use in the
+            configuration and counter handshakes           core, pending seed
+==========  =============================================  =============================
+
+A line reset does not stop the core. Inserts already read from the FIFO
+complete their table update, leaf entry and eviction record. Their responses
+are dropped, because the core copy of the line reset is held for at least 8
+clk_core cycles, longer than the insert pipeline, and the response FIFO drops
+every write while it is asserted.
+
+A core reset discards the descriptors that were accepted and not answered.
+The writer is told by the rule in the Joliet-CIX Interface, section 6.4. The
+open egress packet ends without TLAST, so the DMA is reset with rst_core_n.
+
+5.3 Minimum Lengths
+-------------------
+
+Each reset must be held for the minimum length below, with each clock that it
+reaches running. In each domain the count covers the reset synchronizer (2
+cycles), the pointer and handshake synchronizers that the reset clears (2
+cycles on each side), the output slices, and a margin of at least a factor of
+two. The core count of the line reset also covers the insert pipeline (8
+cycles), whose responses are dropped only while the core copy is asserted.
+
+==========  ===========================================  =========
+Reset       Minimum length                               Time
+==========  ===========================================  =========
+rst_core_n  16 clk_core, 8 clk_line and 4 hclk cycles    17.92 ns
+rst_line_n  16 clk_line and 16 clk_core cycles           20.48 ns
+hresetn     4 hclk and 8 clk_core cycles                 16.0 ns
+==========  ===========================================  =========
+
+The time column is the longest of the counts at the nominal periods. At
+power-up the counts start once each fast clock passes its OCC.
+
+
+6 Floorplan and Clocking
+========================
+
+6.1 Macro Band
+--------------
+
+The ten large macros stand in one band along the north edge, 84 um tall, as
+five facing pairs. In each pair the west macro is mirrored (MY), so that its
+pins, all on M4 at one edge, face the pins of the east macro across a shared
+channel of about 10 um. The pairs stand back to back about 1 um apart. From
+west to east the pairs are banks 0 and 1, banks 2 and 3, leaf page A, leaf
+page B, and the two interior levels. Each channel carries a soft placement
+blockage, so that only the pin registers of its two macros stand there.
+
+6.2 Logic Band
+--------------
+
+The logic band of about 62 um below the macros holds the data path in the same
+west-to-east order, each unit under the macros that it uses. The line domain
+and the two descriptor FIFO macros stand at the west end, at the line and core
+boundary. The AHB block stands in the south-west, and the egress output
+registers at the east end.
+
+6.3 Pins
+--------
+
+The pins follow the data flow, as listed below.
+
+=====================  =====  ========  ============================================
+Interface              Edge   Layers    Placement
+=====================  =====  ========  ============================================
+descriptor, response   west   M4, M6    below the macro band
+egress                 east   M4, M6    below the macro band
+AHB-Lite, resets       south  M5, M7    south-west
+clocks                 south  M5, M7    near the middle of their domains
+test and scan          south  M5, M7    along the south edge
+=====================  =====  ========  ============================================
+
+Signals route on M1 to M7. The power grid uses M1 and M2 rails, M5 and M6
+straps, and M8 and M9 for power only. Each macro has one narrow M4 supply
+strip per rail, so M5 straps cross the macros at about 2 um pitch.
+
+6.4 Clock Trees
+---------------
+
+Each fast clock tree starts at its OCC, which is placed at the root with no
+buffer between the clock port and the OCC, because the OCC counts in the
+insertion budget. The hclk tree starts at u_hclk_mux. The budget is 350 ps of
+insertion delay from pin to flop with the OCC included, to match the front-end
+and DMA trees, and 80 ps of skew within each domain.
+
+
+7 Sizes and Margins
+===================
+
+The figures in this section are derived from the plan. None is a measured
+result, and those that rest on the typical-only macro view are estimates.
+
+7.1 Throughput
+--------------
+
+One descriptor per clk_line cycle is 781.25 M descriptors per second, which is
+892.86 / 781.25 = 1.143 core cycles per descriptor. The bar is 1.5 core cycles
+per descriptor with random flows, or 595 M descriptors per second.
+
+Each insert makes one read and one write in its bank. At one insert per core
+cycle with random flows, each bank is therefore busy about half the time. A
+write-back that meets a read waits in the window, which rarely fills. The core
+can take one descriptor per cycle, and the line rate sets the figure at
+1.143. The margin to the bar is 0.357 cycles per descriptor. Traffic to one
+bank runs at 2 cycles per insert, which the bar does not cover.
+
+7.2 Egress
+----------
+
+Each insert gives one leaf entry and at most one eviction record, half a beat
+each, and one level-1 entry per 512 inserts. At the line rate of 0.875
+descriptors per core cycle the egress carries at most 0.875 leaf and eviction
+beats per cycle, plus 0.001 interior beats, against one beat per cycle. At
+the bar of 1.5 cycles per descriptor it carries 0.67. The segment-end burst
+does not add to this, since FIFO reads stop until it has left.
+
+7.3 Bucket Loop
+---------------
+
+The loop at C is a one-hot select, a 22-bit compare and the way merge, about
+15 gate levels. The period of 1.12 ns less 33.6 ps of setup uncertainty leaves
+1.086 ns, and the path is estimated at about 0.95 ns in RVT at SS with the 5%
+derate and the uncertainty included. The remaining 0.17 ns is the margin for
+wire delay after placement. The window compare is formed at M and is not part
+of the loop.
+
+7.4 Insert Latency
+------------------
+
+The path from FIFO read to response FIFO write is 6 cycles (F, H, R, M, C,
+W), against the 8 allowed. The 2 spare cycles can take a repeater stage.
+
+7.5 Core Area
+-------------
+
+The macro area is 10 x 16.72 x 84.0 + 2 x 8.36 x 28.0 = 14,513 um2. The first
+estimate of standard-cell area is 5,200 um2 with scan flops (about 8,100 flops
+and 30,000 logic cells). At the starting utilization of 56%, counting macros
+and scan flops, the core is 19,713 / 0.56 = 35,200 um2, or 237 x 148 um at
+1.6:1. The macro band is 5 x (2 x 16.72 + 10) + 4 x 1 = 221 um wide, which
+leaves 16 um of the core width for halos, and it leaves a logic band of 64 um
+below it. The outline is set from the trial netlist and fixed at RTL freeze.
+
+7.6 Channel Tracks
+------------------
+
+A fakeram_256x128 has 267 signal pins (8 address, 128 write data, 128 read
+data, write enable, chip enable and clock). One pair brings 534 nets into
+its channel. A 10 um channel has 277 vertical tracks on M3 (36 nm pitch) and
+208 on M5 (48 nm pitch), or about 470 usable once the M5 straps are taken out.
+The remaining nets leave over the macros on M6 and M7.
+
+7.7 Clock Insertion
+-------------------
+
+The OCC is estimated at about 66 ps and the tree at about 260 ps in SLVT,
+which gives 326 ps against the 350 ps budget, a margin of 24 ps.
+
+7.8 Scan Chains
+---------------
+
+About 8,100 scan flops over 16 chains give about 510 flops per chain, against
+700. Each chain stays in one domain, and the chains are balanced within each
+domain. The OCC registers and the reset synchronizer flops are not in the
+chains.
+
+
+8 Reference Model and Vectors
+=============================
+
+The behavioural reference model (model/cix_model.py) computes the function of
+section 1 without timing: responses, eviction records and the beats of each
+destination. It also runs a command sequence from a file and prints the
+results. Its unit tests are in model/test_cix_model.py. The testbench reads
+the vector files below, which model/gen_vectors.py writes. Each file states
+its line format in its header.
+
+=======================================  ===================================================
+File                                     Content
+=======================================  ===================================================
+tests/cases/vectors/hash.hex             hash of 16 digests under 8 seeds
+tests/cases/vectors/collide.hex          three digests in one bucket under one seed and in
+                                         three buckets under another
+tests/cases/vectors/insert_collide.hex   inserts of those digests under both seeds
+tests/cases/vectors/collide_flush.hex    flush records of the seed change between them
+tests/cases/vectors/insert_directed.hex  directed inserts with expected responses and records
+=======================================  ===================================================
