@@ -275,11 +275,11 @@ Cycle  Stage  Work
 1      F      FIFO read, with a window entry, a leaf slot, an eviction slot and a
               response slot reserved for the insert
 2      H      seeded hash registered, window entry allocated
-3      R      read address into the bank macro
+3      R      read address into the bank macro, leaf entry issued to the builder
 4      M      bank word selected 4:1 and registered, match vector against older
               window entries formed
 5      C      forward select, tag compare and way merge in one cycle, result into the
-              window entry, response, leaf entry and eviction record issued
+              window entry, response and eviction record issued
 6      W      response written into the response FIFO, write-back to the bank in the
               first cycle in which the bank has no read
 =====  =====  ==========================================================================
@@ -710,3 +710,131 @@ tests/cases/vectors/insert_collide.hex   inserts of those digests under both see
 tests/cases/vectors/collide_flush.hex    flush records of the seed change between them
 tests/cases/vectors/insert_directed.hex  directed inserts with expected responses and records
 =======================================  ===================================================
+
+
+9 Protocol Models
+=================
+
+Two Murphi models check the insert pipeline and the page messages between
+the index builder and the egress packer. make model runs them with rumur
+outside CI. Each prints PASS or FAIL with its state count and stops at the
+first failed check with an error trace.
+
+9.1 Insert Pipeline
+-------------------
+
+model/insert_pipeline.m steps the bucket engine one clk_core cycle per rule.
+It holds the bank SRAMs, the insert window with its age order and the stage
+registers H, R, M and C. Its only stall is the FIFO read waiting for a free
+window entry. Its only bypass is the forward at C from the youngest older
+window entry with the same bank and set, with the match formed at M. A read
+has priority over a waiting write-back in its bank, and write-backs to one
+bank land in age order. In each cycle one descriptor of any bank and set, or
+none, is read.
+
+The checks are listed below.
+
+=========  ===================================================================
+Check      Rule
+=========  ===================================================================
+data       At C the bucket equals that of a reference table updated in insert
+           order, and found, predecessor and the evicted head equal the
+           reference result. When the pipeline is idle the SRAM equals the
+           reference table.
+order      A write-back lands only when no older insert of its bank is still
+           in the window.
+ownership  A forward source is pending, or in the cycle after its write-back,
+           when C reads it. An entry is never allocated while a C stage will
+           still read it.
+latency    The response leaves in cycle 6 after the FIFO read, against 8.
+deadlock   A write-back waits at most 2 cycles for reads of its bank, no state
+           is stuck, and an idle pipeline can always be reached.
+=========  ===================================================================
+
+9.2 Page Ownership
+------------------
+
+model/page_ownership.m holds the two leaf pages, the level-1 and level-2
+pages, the eviction queue and the segment end sequence of section 1.8. Seal
+and drained messages wait in one-place channels for any number of steps, and
+a message that the receiving state does not expect is an error. Roll-over
+commands, SEED writes and SEGMENT_PAGES writes may arrive at any point.
+
+The checks are listed below.
+
+=========  ===================================================================
+Check      Rule
+=========  ===================================================================
+ownership  No leaf entry is written into a sealed or draining page. No drain
+           reads the open page. A promotion into a draining level-1 page is
+           written only at an address that the drain has read, and the drain
+           reads only entries of its own page.
+order      Every beat belongs to the segment open at the egress, and no beat
+           follows the level-2 TLAST of its segment. A segment with leaf
+           entries ends with a level-2 TLAST, and one with records with an
+           eviction TLAST.
+overflow   No leaf page, interior page or eviction queue takes an entry when
+           full, and a segment never has more leaf pages than level 2 holds.
+deadlock   No state is stuck, and every segment end can complete to an idle
+           block.
+=========  ===================================================================
+
+9.3 Sizes and Abstractions
+--------------------------
+
+The models are cut to the sizes below so that each runs in under five
+minutes.
+
+================  =========================  ===============================
+Model             Item                       Model size (design size)
+================  =========================  ===============================
+insert pipeline   banks, sets                2 x 2 (4 x 256)
+insert pipeline   tags, offsets              3, 2 values (22, 40 bits)
+insert pipeline   window entries             3 (INSERT_WINDOW, 6 to 12)
+page ownership    leaf page                  2 entries (512)
+page ownership    interior page              2 entries (256)
+page ownership    segment                    1 to 4 leaf pages (65,536)
+page ownership    inserts in flight          2
+page ownership    eviction queue             4 records, room below 3 (16,
+                                             room below 15)
+page ownership    flush                      0 to 2 records (2,048)
+================  =========================  ===============================
+
+Only bucket 0 of bank 0 carries tags and offsets. The other buckets carry a
+constant value that marks them, so a forward across buckets still fails a
+check. This covers every bucket, because the pipeline control never reads
+bucket contents and the buckets are symmetric. The tag and offset of an
+insert are chosen when it merges at C, since stages F to M carry them
+unchanged. Three tags are used, so that a bucket can evict. The hash, the
+table clear, the seed flush and all resets are left out of the pipeline
+model.
+
+In the page model a full leaf page seals in the step in which its seal
+becomes possible, as the combinational seal in the RTL does. A seal still in
+its channel counts as work of the packer in egress_empty. Page contents are
+replaced by a segment label per page and a page generation bit per interior
+address. The AXI4-Stream output queue, back-pressure and the choice between
+leaf and eviction beats are replaced by free timing. The interior write-port
+conflict, the table clear and the resets are left out.
+
+9.4 Results
+-----------
+
+The runs gave the results below, on 4 threads.
+
+================  ===========  ===========  ========  ======
+Model             States       Rules fired  Time (s)  Result
+================  ===========  ===========  ========  ======
+insert pipeline   885,591      3,678,300    94        pass
+page ownership    12,862,824   91,941,408   207       pass
+================  ===========  ===========  ========  ======
+
+The page model found two cases that the RTL handles only through its cycle
+timing. If the seal of a full page waits, an insert started after the other
+page has drained writes past the end of the full page. The RTL seals in the
+cycle that the other page becomes free, and leaf_room is still low in that
+cycle. If egress_empty ignores a level-2 seal still in its register, the
+segment ends before its level-2 packet. The RTL is safe because DRAIN is
+entered two cycles after the seal, which is also when the packer starts the
+drain. A register added on the seal path must therefore also be added to
+egress_empty.
