@@ -1,0 +1,31 @@
+# =============================================================================
+# checks.mk    Four-state reset and scan flush checks
+# =============================================================================
+
+CHECKS_DIR     ?= build/checks
+CHECKS_NETLIST ?= build/joliet_cix/1_synth/joliet_cix.v
+CHECKS_SCAN_DB ?= build/joliet_cix/3_place/3_4_repair_timing.odb
+CHECKS_CHAINS  ?= build/joliet_cix/3_place/scan_chains.rpt
+
+.PHONY: reset-x reset-x-rtl reset-x-netlist scan-flush
+
+# -----------------------------------------------------------------------------
+# Four-state reset
+# -----------------------------------------------------------------------------
+
+reset-x: reset-x-rtl reset-x-netlist
+
+reset-x-rtl:
+	tests/cases/reset_x/run_reset_x.sh rtl $(CHECKS_DIR)/reset_x_rtl
+
+reset-x-netlist: $(CHECKS_NETLIST)
+	RESET_X_NETLIST=$(CHECKS_NETLIST) \
+	    tests/cases/reset_x/run_reset_x.sh netlist $(CHECKS_DIR)/reset_x_netlist
+
+# -----------------------------------------------------------------------------
+# Scan flush
+# -----------------------------------------------------------------------------
+
+scan-flush: $(CHECKS_SCAN_DB)
+	SCAN_DB=$(CHECKS_SCAN_DB) SCAN_REPORT=$(CHECKS_CHAINS) \
+	    tests/cases/scan/run_scan.sh $(CHECKS_DIR)/scan
