@@ -1,0 +1,50 @@
+# ==============================================================================
+# joliet_cix_flow.sdc    Flow timing in functional mode with scan_en free
+# ==============================================================================
+
+set_units -time ps -capacitance fF
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+set mode_clocks {clk_core clk_line hclk tclk}
+source constraints/clocks.tcl
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+
+# Functional mode: the OCCs pass the PLL clocks and the hclk mux passes hclk
+set_case_analysis 0 [get_ports test_mode]
+
+# scan_en is left free, unlike in the sign-off modes. The shift paths then run
+# on the functional trees, which tclk also takes in shift, and get hold repair.
+
+# ------------------------------------------------------------------------------
+# Interfaces
+# ------------------------------------------------------------------------------
+
+set ahb_clock_name hclk
+
+source constraints/environment.tcl
+source constraints/ports_line.tcl
+source constraints/ports_egress.tcl
+source constraints/ports_ahb.tcl
+source constraints/ports_test.tcl
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+source constraints/crossings_clocks.tcl
+source constraints/crossings_ports.tcl
+source constraints/crossings_scan.tcl
+
+# scan_en fans out to every scan flop and to the OCC control synchronizers. It
+# keeps the bound of a shift path, one tclk period with its 4.0 ns budget.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en]
+
+# The hold of scan_en is judged in shift against tclk at the register latency.
+# Here tclk reaches no register, so hold would be checked against an ideal edge.
+set_false_path -hold -from [get_ports scan_en]
