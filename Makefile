@@ -1,0 +1,43 @@
+# ==============================================================================
+# Makefile    Joliet-CIX build, test and hand-off targets
+# ==============================================================================
+
+SHELL   := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+CONFIG  := signoff/joliet_cix.toml
+CORES   ?= 8
+
+.PHONY: all ci bench mutants coverage early model signoff clean
+
+all: place
+
+# ------------------------------------------------------------------------------
+# Function
+# ------------------------------------------------------------------------------
+
+bench:
+	signoff run $(CONFIG) -j $(CORES) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run $(CONFIG) -j $(CORES) --only lock,design,bench,mutants --out build/signoff/mutants
+
+coverage:
+	signoff run $(CONFIG) -j $(CORES) --only coverage --out build/signoff/coverage
+
+include model/model.mk
+include flow/flow.mk
+
+# ------------------------------------------------------------------------------
+# Checks before routing
+# ------------------------------------------------------------------------------
+
+early: $(PLACED_DB)
+	signoff run $(CONFIG) -j $(CORES) --early $(PLACED_DB) --out build/signoff/early
+
+check-floorplan: $(PLACED_DB)
+	openroad -exit -no_init scripts/check_floorplan.tcl
+
+ci: mutants place early check-floorplan
+
+clean:
+	rm -rf build/joliet_cix build/signoff
