@@ -26,6 +26,7 @@ coverage:
 
 include model/model.mk
 include flow/flow.mk
+include tests/checks.mk
 
 # ------------------------------------------------------------------------------
 # Checks before routing
