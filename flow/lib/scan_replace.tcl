@@ -64,6 +64,41 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------------------
+# Clock gate test enables
+# ------------------------------------------------------------------------------
+
+# Synthesis ties SE of every inserted clock gate low. SE goes onto scan_en
+# here, or the registers behind the gates would not shift.
+set gate_count 0
+set tie_nets   {}
+foreach inst [$block getInsts] {
+    if {![regexp $clock_gate_pattern [[$inst getMaster] getName]]} {
+        continue
+    }
+    set test_pin [$inst findITerm SE]
+    set old_net  [$test_pin getNet]
+    if {$old_net eq $enable_net} {
+        continue
+    }
+    if {$old_net ne "NULL"} {
+        $test_pin disconnect
+        lappend tie_nets $old_net
+    }
+    $test_pin connect $enable_net
+    incr gate_count
+}
+
+# Tie cells left with no load go
+foreach net [lsort -unique $tie_nets] {
+    if {[llength [$net getITerms]] == 1} {
+        set driver [[lindex [$net getITerms] 0] getInst]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+    }
+}
+puts "clock gates with SE on $scan_enable_port: $gate_count"
+
+# ------------------------------------------------------------------------------
 # Report
 # ------------------------------------------------------------------------------
 
