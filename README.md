@@ -8,7 +8,7 @@ pages and evicted flow heads to the storage DMA on a 256-bit AXI4-Stream. It is
 built flat in ASAP7 for clk_core at 1.12 ns (SS, 0.63 V, 100 C) with 12 SRAM
 macros, full scan and two on-chip clock controllers.
 
-<img src="runs/r002_placed.png" width="480" alt="Placed Joliet-CIX, run R002">
+<img src="runs/r003_placed.png" width="480" alt="Placed Joliet-CIX, run R003">
 
 The block is **not signed off**. It has reached placement; the clock tree, routing,
 GDS and the full sign-off run are the next work.
@@ -19,16 +19,16 @@ Each measured figure names the run and commit that produced it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| clk_core setup at SS, placed, ideal clocks | 1.12 ns | +138.6 ps slack | R002, d9b5761 |
-| clk_line setup at SS, placed, ideal clocks | 1.28 ns | +180.8 ps slack | R002, d9b5761 |
-| hclk setup at SS, placed, ideal clocks | 4.0 ns | +1,305.4 ps slack | R002, d9b5761 |
+| clk_core setup at SS, placed, ideal clocks | 1.12 ns | +124.1 ps slack | R003, f5b38ee |
+| clk_line setup at SS, placed, ideal clocks | 1.28 ns | +235.3 ps slack | R003, f5b38ee |
+| hclk setup at SS, placed, ideal clocks | 4.0 ns | +1,221.2 ps slack | R003, f5b38ee |
 | Bucket loop (C stage) at SS, placed | 1.12 ns | +138.6 ps slack at INSERT_WINDOW 12 | R002, d9b5761 |
 | Core cycles per descriptor, random flows | at most 1.5 | 1.206 (bench `+test=workload`) | bench, 6cbf74d |
 | FIFO read to response FIFO | at most 8 core cycles | 6 (RTL assertion on in every run) | bench, 6cbf74d |
-| Placed cells | about 50,000 | 34,310 and 5,498 taps | R002, d9b5761 |
-| Starting utilization, aspect | 56%, 1.6:1 | 56.4% after scan swap, 1.600 | R002, d9b5761 |
-| Chains | at most 700 flops, one domain each | 16 chains, 105 to 524 flops | R002, d9b5761 |
-| SLVT share | at most 32% of cells | 0.3% | R002, d9b5761 |
+| Placed cells | about 50,000 | 33,934 and 5,498 taps (the largest legal window; see R002) | R003, f5b38ee |
+| Starting utilization, aspect | 56%, 1.6:1 | 56.4% after scan swap, 1.600 | R003, f5b38ee |
+| Chains | at most 700 flops, one domain each | 16 chains, 105 to 524 flops, all 16 flushed | R003, f5b38ee |
+| SLVT share | at most 32% of cells | 0.2% | R003, f5b38ee |
 | Skew, insertion delay | 80 ps, 350 ps | not measured (no clock tree yet) | |
 | Static IR drop | 3% per rail | not measured at sign-off | |
 | Hold, FF corner, routing, DRC, LVS | clean | not reached | |
