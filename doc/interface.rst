@@ -18,7 +18,7 @@ Specification. The port behaviour below applies in functional mode
 1 Ports
 =======
 
-The block has one parameter, ``INSERT_WINDOW`` (default 8, legal 6 to 12). It
+The block has one parameter, ``INSERT_WINDOW`` (default 12, legal 6 to 12). It
 changes throughput under single-bank traffic and nothing else seen at the
 ports.
 

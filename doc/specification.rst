@@ -293,7 +293,10 @@ RTL assertion checks the 8-cycle bound in all simulations.
 --------------------------------
 
 The insert window holds each insert from H until its write-back has landed.
-Its depth is the parameter INSERT_WINDOW, planned at 8 and legal from 6 to 12.
+Its depth is the parameter INSERT_WINDOW, legal from 6 to 12 and set to 12.
+Trial synthesis gave 26,247, 28,717 and 33,085 cells at 6, 8 and 12 entries,
+all short of the planned 50,000 placed cells, and the placed C loop meets
+1.12 ns at 12 entries (runs R001 and R002).
 At C an insert takes its bucket from the youngest older window entry with the
 same bank and set, or from the SRAM word when there is none. The match vector
 is formed at M, so the loop at C is a one-hot select, a 22-bit compare and the
