@@ -64,7 +64,8 @@
       "+test=ahb",
       "+test=reset_core",
       "+test=reset_line",
-      "+test=reset_all"
+      "+test=reset_all",
+      "+test=review"
     ]
   },
   "spec": "doc/specification.rst",

@@ -55,3 +55,30 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 [power]
 workload = "test=workload"
+
+# ------------------------------------------------------------------------------
+# Coverage
+# ------------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "cix_counters"
+text   = ["default: counter_selected = 32'd0;"]
+reason = "read_select takes only the six counter codes 0 to 5, which the AHB decode gives"
+
+[[coverage.exclude]]
+module = "cix_segment_control"
+text   = ["default: next_state = WAIT_TABLE;"]
+reason = "the state register holds only the eleven defined codes, because no input leads to an unused one"
+
+# ------------------------------------------------------------------------------
+# Benches
+# ------------------------------------------------------------------------------
+
+# The OCCs, the hclk root mux and the test-mode reset bypass act only with
+# test_mode high, which no run of the main bench sets because every run must
+# also pass on the scan-inserted netlist. This bench runs the top in shift and
+# capture on RTL only.
+[[extra_bench]]
+top      = "joliet_cix_test_mode_tb"
+files    = ["tb/joliet_cix_test_mode_tb.sv"]
+plusargs = ["+test=test_mode"]

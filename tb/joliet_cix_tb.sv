@@ -185,7 +185,6 @@ package cix_bench_pkg;
         // ---------------------------------------------------------------------
 
         logic [127:0] leaf_entries [$];
-        int           leaf_limit;
         int           leaf_page_number;
 
         logic [127:0] level1_entries [$];
@@ -480,12 +479,10 @@ package cix_bench_pkg;
                 sequence_count++;
 
             // leaf entry, page seal and segment end by page count
-            if (leaf_entries.size() == 0)
-                leaf_limit = segment_pages_core;
             leaf_entries.push_back(descriptor);
             if (leaf_entries.size() == 512) begin
                 seal_leaf();
-                if (leaf_page_number >= leaf_limit + 1)
+                if (leaf_page_number >= segment_pages_core + 1)
                     segment_end();
             end
 
@@ -1035,6 +1032,7 @@ module joliet_cix_tb;
     bit           egress_waiting       = 0;
     logic [290:0] egress_held          = '0;
     bit           core_reset_mark      = 1;
+    longint       beats_taken [4]      = '{default: 0};
 
     always @(negedge rst_core_n)
         core_reset_mark = 1;
@@ -1061,8 +1059,10 @@ module joliet_cix_tb;
                 fail($sformatf("half beat on tdest %0d carries data in its empty half", m_axis_tdest));
         end
 
-        if (ports_judged && m_axis_tvalid && m_axis_tready)
+        if (ports_judged && m_axis_tvalid && m_axis_tready) begin
+            beats_taken[m_axis_tdest]++;
             model.beat_taken(int'(m_axis_tdest), m_axis_tdata, m_axis_tkeep, m_axis_tlast);
+        end
 
         m_axis_tready <= #HOLD !egress_ready_stall && random.chance(egress_ready_percent);
     end
@@ -2182,7 +2182,9 @@ module joliet_cix_tb;
             wait_answered(400000.0);
             rollover();
 
-            note("rollover: SEGMENT_PAGES taken when a page opens");
+            // The write makes the open page of 100 entries the last of its
+            // segment, so the next 512 inserts form a segment of their own.
+            note("rollover: SEGMENT_PAGES compared at each leaf seal");
             set_segment_pages(65535);
             send_random(100);
             wait_quiet();
@@ -2304,6 +2306,7 @@ module joliet_cix_tb;
         // Review finding 7.
         task run_ahb();
             logic [31:0] status;
+            int          write_errors;
             logic [11:0] unmapped [6];
 
             note("ahb: reset values");
@@ -2459,6 +2462,34 @@ module joliet_cix_tb;
                 wait_core_out_of_reset();
                 wait_answered(40000.0);
             end
+
+            // The second write waits behind the first, so a core reset lands in
+            // its wait states at some offset of the sweep.
+            note("ahb: configuration write across a core reset");
+            write_errors = 0;
+            for (int offset = 0; offset < 16; offset++) begin
+                wait_quiet();
+                fork
+                    begin
+                        ahb_lock();
+                        ahb_requests.push_back(ahb_request(1, REG_SEGMENT_PAGES, 32'h0000_0003, 3'b010));
+                        ahb_requests.push_back(ahb_request(1, REG_SEGMENT_PAGES, 32'h0000_0007, 3'b010));
+                        ahb_run(0);
+                        ahb_busy = 0;
+                        if (ahb_results.size() > 1 && ahb_results[1].error && ahb_results[1].waits > 0)
+                            write_errors++;
+                    end
+                    begin
+                        repeat (offset / 2 + 1) @(posedge hclk);
+                        #(HCLK_PERIOD * real'(offset % 2) / 2.0);
+                        pulse_core_reset(core_reset_length());
+                    end
+                join
+                wait_core_out_of_reset();
+                expect_register(REG_SEGMENT_PAGES, 32'h0000_FFFF);
+            end
+            if (write_errors == 0)
+                fail("no configuration write in its wait states ended with ERROR at a core reset");
 
             note("ahb: transfers in the first cycle after hresetn");
             set_segment_pages(0);
@@ -2680,6 +2711,186 @@ module joliet_cix_tb;
         endtask
 
         // =====================================================================
+        // Run: review
+        // =====================================================================
+
+        // The directed descriptors wait in the FIFO behind a segment end that
+        // the stalled egress holds open, so that the core then reads them in
+        // consecutive cycles.
+        task back_to_back(input logic [31:0] flows [$]);
+            wait_quiet();
+            send(pool_flow());
+            wait_answered(40000.0);
+
+            egress_ready_stall = 1;
+            write_register(REG_CONTROL, 32'h1);
+            wait_config_taken();
+            model.segment_end();
+
+            foreach (flows[k])
+                send(flows[k]);
+            wait_sent(40000.0);
+            #(100.0);
+            egress_ready_stall = 0;
+
+            wait_answered(40000.0);
+            wait_segments_done(40000.0);
+            wait_egress_drained(40000.0);
+            model.check_segment_order();
+        endtask
+
+        int filler_count = 0;
+
+        function logic [31:0] filler_flow(input int slot);
+            filler_count++;
+            return flow_at(1 + slot % 3, 128 + filler_count % 128, int'(random.next32()));
+        endfunction
+
+        // Each slot is one read cycle with its bank and set, and bank -1
+        // stands for a filler. Tag patterns give hits, fills and evictions.
+        task bucket_case(input string name, input int banks [$], input int sets [$]);
+            int          patterns [5][8];
+            int          pick;
+            logic [31:0] flows [$];
+            logic [21:0] base;
+
+            patterns = '{'{0, 0, 0, 0, 0, 0, 0, 0},
+                         '{0, 1, 2, 0, 1, 2, 0, 1},
+                         '{0, 1, 0, 2, 0, 1, 0, 2},
+                         '{0, 0, 1, 2, 2, 1, 0, 0},
+                         '{0, 1, 2, 3, 0, 1, 2, 3}};
+
+            note($sformatf("review: %s", name));
+            random_offsets = 1;
+            for (int pattern = 0; pattern < 5; pattern++) begin
+                base = 22'(random.next32() & 32'h3F_FFF0);
+                flows.delete();
+                pick = 0;
+                foreach (banks[k]) begin
+                    if (banks[k] < 0) begin
+                        flows.push_back(filler_flow(k));
+                    end else begin
+                        flows.push_back(flow_at(banks[k], sets[k], int'(base) + patterns[pattern][pick]));
+                        pick++;
+                    end
+                end
+                back_to_back(flows);
+            end
+            random_offsets = 0;
+        endtask
+
+        task run_review();
+            longint base;
+            longint first_beats;
+            longint evict_beats;
+
+            make_pool(300);
+            send_random(600);
+            wait_answered(40000.0);
+
+            // Bucket (0,0) read in cycles 1, 2, 3 and 7
+            bucket_case("bucket (0,0) at cycles 1, 2, 3 and 7",
+                        '{0, 0, 0, -1, -1, -1, 0}, '{0, 0, 0, 0, 0, 0, 0});
+
+            // The write-back of cycle 1 meets the read of cycle 4 in bank 0
+            bucket_case("buckets (0,0), (1,0), (0,0) at cycles 1, 2 and 4",
+                        '{0, 1, -1, 0}, '{0, 0, 0, 0});
+
+            bucket_case("buckets (0,0), (0,1), (0,0), (0,0) at cycles 1, 2, 4 and 8",
+                        '{0, 0, -1, 0, -1, -1, -1, 0}, '{0, 1, 0, 0, 0, 0, 0, 0});
+
+            // Page B fills and the FIFO read stops while page A is stalled
+            // in its drain. Hits only, so that no eviction record waits.
+            note("review: leaf page B fills while page A drains stalled");
+            rollover();
+            base        = model.count_descriptors;
+            first_beats = beats_taken[0];
+            for (int k = 0; k < 2 * 512 + 80; k++)
+                send(flow_hitting());
+            while (beats_taken[0] < first_beats + 100)
+                @(posedge clk_core);
+            egress_ready_stall = 1;
+            #(1500.0);
+            if (desc_ready)
+                fail("desc_ready high with both leaf pages full and the egress stalled");
+            expect_register(REG_DESCRIPTORS, 32'(base + 1024));
+            #(200.0);
+            expect_register(REG_DESCRIPTORS, 32'(base + 1024));
+            egress_ready_stall = 0;
+            wait_answered(40000.0);
+            rollover();
+            model.check_segment_order();
+
+            // Page-count ends in traffic with eviction records streaming, so
+            // that the level-2 TLAST must wait for the last eviction beat.
+            note("review: level-2 TLAST after eviction beats at page-count ends");
+            set_segment_pages(0);
+            make_pool(2400);
+            send_random(4 * 512 + 37);
+            wait_answered(40000.0);
+            rollover();
+            set_segment_pages(65535);
+            model.check_segment_order();
+            make_pool(300);
+
+            // A stalled leaf page fills the egress output first, so that the
+            // eviction queue keeps its records. It has 16 slots and withdraws
+            // room below 15, so 15 evicting inserts start. The inserts come
+            // one at a time, with at most one reservation open.
+            note("review: eviction queue fills with the egress stalled");
+            wait_quiet();
+            egress_ready_stall = 1;
+            for (int k = 0; k < 512; k++)
+                send(flow_hitting());
+            wait_answered(40000.0);
+            base = model.count_descriptors;
+            begin
+                bit          used [TABLE_BANKS][TABLE_SETS];
+                logic [31:0] inserted;
+
+                source_percent = 10;
+                for (int k = 0; k < 40; k++)
+                    send(flow_evicting(used));
+                #(2500.0);
+                read_register(REG_DESCRIPTORS, inserted);
+                if (longint'(inserted) - base != 15)
+                    fail($sformatf("%0d evicting inserts with the egress stalled, expected 15",
+                                   longint'(inserted) - base));
+            end
+            source_percent     = 100;
+            egress_ready_stall = 0;
+            wait_answered(40000.0);
+
+            // One and two eviction records are held back until the close
+            for (int count = 1; count <= 2; count++) begin
+                note($sformatf("review: segment with %0d eviction record%s", count, count > 1 ? "s" : ""));
+                rollover();
+                evict_beats = beats_taken[3];
+                for (int k = 0; k < 5; k++)
+                    send(flow_hitting());
+                evicting_inserts(count);
+                #(500.0);
+                if (beats_taken[3] != evict_beats)
+                    fail($sformatf("%0d eviction beats left before the segment end", beats_taken[3] - evict_beats));
+                rollover();
+                if (beats_taken[3] != evict_beats + 1)
+                    fail($sformatf("%0d eviction beats for %0d records", beats_taken[3] - evict_beats, count));
+                model.check_segment_order();
+            end
+
+            // Seed flush behind one and two held records
+            for (int count = 1; count <= 2; count++) begin
+                note($sformatf("review: seed flush behind %0d held record%s", count, count > 1 ? "s" : ""));
+                rollover();
+                evicting_inserts(count);
+                seed_change_by_rollover(random.next32());
+                model.check_segment_order();
+                send_random(200);
+                wait_answered(40000.0);
+            end
+        endtask
+
+        // =====================================================================
         // Run selection and closing checks
         // =====================================================================
 
@@ -2728,6 +2939,7 @@ module joliet_cix_tb;
             "reset_core":   steps.run_reset_core();
             "reset_line":   steps.run_reset_line();
             "reset_all":    steps.run_reset_all();
+            "review":       steps.run_review();
             default:        fail($sformatf("unknown run %s", test_name));
         endcase
         steps.closing_checks();
