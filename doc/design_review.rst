@@ -19,7 +19,9 @@ and the Joliet-CIX Interface.
 
 Rows 1 to 10 come from the first round and rows 11 to 15 from the second.
 Each row names the testbench run (+test=NAME), model or run record that covers
-it. A row stays open until that cover has run and passed.
+it. A row stays open until that cover has run and passed. Row 1 waits for the
+gate-level runs of the bench, and row 9 for sign-off timing in shift and
+capture on a routed database; the OCC simulation part of row 9 passes.
 
 ===  ========================================  ========  ========================================  ==========================  ======
 No.  Failing case                              Severity  Fix or reason                             Covered by                  Status
@@ -30,39 +32,39 @@ No.  Failing case                              Severity  Fix or reason          
      leaves 0x1800, and the third leaf page              cycle after the read (stage M, page
      is ORed into the first.                             drains).
 
-2    A seed change clears the table in 256     high      The seed is taken at a segment end with   +test=seed (2,048 flush     open
+2    A seed change clears the table in 256     high      The seed is taken at a segment end with   +test=seed (2,048 flush     closed
      cycles and drops all 2,048 flow heads               a flush. Every valid head leaves as a     records against the model)
      unsent.                                             flush record before its set is cleared.
                                                          An ordinary segment end keeps the table.
 
-3    A segment end with 100 entries drains     high      Pages drain only written entries (TLAST,  +test=rollover (0, 1, odd,  open
+3    A segment end with 100 entries drains     high      Pages drain only written entries (TLAST,  +test=rollover (0, 1, odd,  closed
      512, 412 of them stale. An empty page is            half beat with TKEEP). Empty pages are    511, 512 entries), page
      sealed and promoted. Level 2 fills after            not sealed. A segment holds at most       ownership Murphi model for
      65,536 leaf pages and blocks inserts.               65,536 leaf pages, and a page-count end   the level-2 bound
                                                          falls on exactly N x 512 entries.
 
-4    A roll-over 30 cycles after a leaf seal   high      Every stall is taken at the FIFO read,    8-cycle RTL assertion in    open
+4    A roll-over 30 cycles after a leaf seal   high      Every stall is taken at the FIFO read,    8-cycle RTL assertion in    closed
      leaves no free leaf page, so up to five             with all slots reserved. A segment end    every run, +test=rollover
      inserts between F and C wait 240 to 490             stops reads and lets inserts land. The    at line rate
      cycles against the 8-cycle bound.                   open leaf page seals after the other
                                                          drains. The desc_ready gap is bounded.
 
-5    A write-back of the last old-seed insert  medium    Covered by 4. The window is empty before  +test=seed with             open
+5    A write-back of the last old-seed insert  medium    Covered by 4. The window is empty before  +test=seed with             closed
      lands after the clear has passed its                the flush starts, and the seed switches   write-backs pending,
      set. A new-seed insert matches an                   after the flush.                          insert pipeline Murphi
      old-seed window entry.                                                                        model
 
-6    With a linear seeded hash, two digests    medium    Keyed nonlinear invertible mix of three   +test=seed with             open
+6    With a linear seeded hash, two digests    medium    Keyed nonlinear invertible mix of three   +test=seed with             closed
      share a bucket under every seed, so                 Feistel rounds with an AND round          collide.hex and
      three flows in one bucket break each                function.                                 insert_collide.hex
      other's chains under every seed.
 
-7    A NONSEQ write in the first cycle after   medium    The AHB slave uses hresetn directly. A    +test=ahb                   open
+7    A NONSEQ write in the first cycle after   medium    The AHB slave uses hresetn directly. A    +test=ahb                   closed
      hresetn is lost in a synchronizer. A                counter read while the core is in reset
      counter read during a core reset holds              ends at once with ERROR.
      hreadyout low for the whole reset.
 
-8    desc_ready stays high until the edge      medium    Handshake outputs fall from a flop, a     +test=reset_core,           open
+8    desc_ready stays high until the edge      medium    Handshake outputs fall from a flop, a     +test=reset_core,           closed
      after rst_line_n falls, and the front               descriptor taken at that edge is          +test=reset_line,
      end counts a descriptor that is then                discarded under a stated writer rule,     +test=reset_all
      cleared. A core reset cuts an egress                and the DMA is reset with rst_core_n.
@@ -75,34 +77,34 @@ No.  Failing case                              Severity  Fix or reason          
      analysis cannot reach a registered                  analysis on the fast-enable register
      select.                                             outputs.
 
-10   The rule to come nearest 50,000 cells     medium    Not changed, because any setting from 6   placed timing report of     open
+10   The rule to come nearest 50,000 cells     medium    Not changed, because any setting from 6   placed timing report of     closed
      picks a 12-entry window, adding about               to 12 is allowed after trial synthesis.   the C loop, trial
      1,500 cells for no throughput.                      The setting is taken only if the placed   synthesis run record
                                                          C loop meets 1.12 ns, else the largest
                                                          that does.
 
-11   The tclk-side OCC enable powers up set    high      tclk_enable is combinational from         OCC simulation with         open
+11   The tclk-side OCC enable powers up set    high      tclk_enable is combinational from         OCC simulation with         closed
      while tclk is stopped. The fast side                test_mode and scan_en, which change only  stopped tclk and random
      waits to see it low and never starts, so            while tclk is low. The fast side is off   initial states
      clk_core never runs in func.                        before scan_en rises.
 
-12   The DMA cannot tell which segment a beat  high      All beats of a closing segment leave      +test=rollover,             open
+12   The DMA cannot tell which segment a beat  high      All beats of a closing segment leave      +test=rollover,             closed
      belongs to. An odd eviction record is               before any of the next. The odd record    +test=seed, page ownership
      stranded. New evictions overtake the                leaves as a half beat. TLAST is defined   Murphi model
      closing interior pages.                             for tdest 3, the level-2 TLAST is last,
                                                          and records carry the segment number.
 
-13   After a line reset of two cycles,         high      The core copy of the line reset is held   +test=reset_line at the     open
+13   After a line reset of two cycles,         high      The core copy of the line reset is held   +test=reset_line at the     closed
      inserts in flight write responses into              at least 8 core cycles and drops the      minimum length
      the cleared response FIFO, where they               responses and reservations of inserts in
      answer new descriptors.                             flight. The pipeline depth is in the
                                                          minimum length.
 
-14   A core reset alone discards accepted      medium    A stated writer rule for core resets,     +test=reset_core            open
+14   A core reset alone discards accepted      medium    A stated writer rule for core resets,     +test=reset_core            closed
      descriptors, and the writer waits for               and the sequence field restarts at 0
      responses that never come.                          after either reset.
 
-15   A handshake output gated by an            high      The reset request is synchronized into    +test=reset_core,           open
+15   A handshake output gated by an            high      The reset request is synchronized into    +test=reset_core,           closed
      asynchronous reset changes at any point             each port's clock, the handshake falls    +test=reset_line,
      of the neighbour's cycle, so a running              from a flop, and the logic behind is      +test=reset_all at random
      neighbour can sample it while it moves.             reset from the same copy. The             phases
