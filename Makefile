@@ -5,7 +5,7 @@
 SHELL   := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 CONFIG  := signoff/joliet_cix.toml
-CORES   ?= 8
+CORES   ?= 6
 
 .PHONY: all ci bench mutants coverage early model signoff clean
 
@@ -38,7 +38,7 @@ early: $(PLACED_DB)
 check-floorplan: $(PLACED_DB)
 	openroad -exit -no_init scripts/check_floorplan.tcl
 
-ci: mutants place early check-floorplan
+ci: mutants place early check-floorplan scan-flush reset-x
 
 clean:
 	rm -rf build/joliet_cix build/signoff

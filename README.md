@@ -63,7 +63,9 @@ the flow from synthesis through repaired placement (it fails on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an unconnected
 supply), `signoff run --early` on the placed database, and
 `scripts/check_floorplan.tcl`, which holds the placed design to the floorplan and
-scan targets.
+scan targets, the scan flush simulation through every chain of the placed
+netlist, and the four-state reset simulation on the RTL and the synthesized
+netlist. It runs at 6 threads, the count at which the run records were made.
 
 Other targets: `make bench`, `make mutants`, `make coverage`, `make synth`,
 `make floorplan`, `make place`, `make model` (Murphi, outside CI), `make reset-x`,
