@@ -149,7 +149,11 @@ standard-cell power taken from the workload activity of the testbench.
 7 Sign-off Status
 =================
 
-No sign-off run of the block has been made yet, and no hand-off view has been
-built. The measured figures, the open items of the sign-off list and the
-results of the hand-off build are entered in this section as the runs are
-recorded.
+The block is not signed off. The design has been placed (run R003 of the run
+table), with setup met at SS in every domain before the clock tree. The
+function checks of the sign-off command (design, bench, mutants, coverage) and
+its early run on the placed database (constraints, exceptions, port budgets
+and taps in every mode and corner) pass. The clock tree, routing, GDS, the full
+sign-off run and the hand-off views have not been built yet, so no hold,
+routed-timing, IR-drop, DRC or LVS figure exists. Timing through the RAMs
+rests on their typical-only views with a 10% derate and is an estimate.

@@ -33,6 +33,9 @@ Each measured figure names the run and commit that produced it.
 | Static IR drop | 3% per rail | not measured at sign-off | |
 | Hold, FF corner, routing, DRC, LVS | clean | not reached | |
 
+Timing through the RAMs rests on their typical-only views, derated 10%, so
+those figures are estimates.
+
 ## Layout of the repository
 
 | Folder | Contents |
