@@ -23,12 +23,13 @@ Each measured figure names the run and commit that produced it.
 | clk_line setup at SS, placed, ideal clocks | 1.28 ns | +235.3 ps slack | R003, f5b38ee |
 | hclk setup at SS, placed, ideal clocks | 4.0 ns | +1,221.2 ps slack | R003, f5b38ee |
 | Bucket loop (C stage) at SS, placed | 1.12 ns | +138.6 ps slack at INSERT_WINDOW 12 | R002, d9b5761 |
-| Core cycles per descriptor, random flows | at most 1.5 | 1.206 (bench `+test=workload`) | bench, 6cbf74d |
-| FIFO read to response FIFO | at most 8 core cycles | 6 (RTL assertion on in every run) | bench, 6cbf74d |
+| Core cycles per descriptor, random flows | at most 1.5 | 1.206 (bench `+test=workload`) | bench, 869e531 |
+| FIFO read to response FIFO | at most 8 core cycles | 6 (RTL assertion on in every run) | bench, 869e531 |
 | Placed cells | about 50,000 | 33,934 and 5,498 taps (the largest legal window; see R002) | R003, f5b38ee |
 | Starting utilization, aspect | 56%, 1.6:1 | 56.4% after scan swap, 1.600 | R003, f5b38ee |
 | Chains | at most 700 flops, one domain each | 16 chains, 105 to 524 flops, all 16 flushed | R003, f5b38ee |
 | SLVT share | at most 32% of cells | 0.2% | R003, f5b38ee |
+| Mutants caught, coverage | 26 of 30, 14 of 20; 90% lines and branches | 30 of 30, 18 of 20; 100% lines and branches | bench, 869e531 |
 | Skew, insertion delay | 80 ps, 350 ps | not measured (no clock tree yet) | |
 | Static IR drop | 3% per rail | not measured at sign-off | |
 | Hold, FF corner, routing, DRC, LVS | clean | not reached | |
