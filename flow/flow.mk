@@ -91,3 +91,4 @@ $(PLACED_DB): $(call stamps,$(PLACE_DIR)/3_3_repair_design.odb $(TIMING_INPUTS) 
 
 $(LAYOUT_PNG): $(call stamps,$(PLACED_DB) $(COMMON_INPUTS) $(FLOW_LIB)/layout_image.tcl $(FLOW_LIB)/layout_image.py)
 	$(call run_stage,layout_image,$(PLACED_DB),$@)
+include flow/backend.mk

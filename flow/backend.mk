@@ -1,0 +1,126 @@
+# ==============================================================================
+# backend.mk    Clock tree, routing, stream-out, views and sign-off
+# ==============================================================================
+
+CTS_DIR      := $(FLOW_BUILD)/4_cts
+ROUTE_DIR    := $(FLOW_BUILD)/5_route
+FINAL_DIR    := $(FLOW_BUILD)/final
+VIEWS_DIR    := $(FLOW_BUILD)/views
+ECO_DIR      := $(FLOW_BUILD)/7_eco
+
+CTS_DB       := $(CTS_DIR)/4_1_cts.odb
+GROUTE_DB    := $(ROUTE_DIR)/5_1_global_route.odb
+FILL_DB      := $(ROUTE_DIR)/5_2_fill.odb
+ROUTED_DB    := $(ROUTE_DIR)/5_3_detail_route.odb
+FINAL_DB     := $(FINAL_DIR)/$(FLOW_DESIGN).odb
+FINAL_GDS    := $(FINAL_DIR)/$(FLOW_DESIGN).gds
+ECO_DB       := $(ECO_DIR)/7_1_eco.odb
+ECO_FINAL_DB := $(ECO_DIR)/final/$(FLOW_DESIGN).odb
+ECO_GDS      := $(ECO_DIR)/final/$(FLOW_DESIGN).gds
+
+VIEW_CORNERS := slow typical fast
+VIEW_MODES   := func shift capture
+VIEWS        := $(VIEWS_DIR)/$(FLOW_DESIGN).lef \
+                $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(FLOW_DESIGN)_$(corner).lib) \
+                $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(FLOW_DESIGN)_$(mode).sdc)
+
+POST_PLACE_INPUTS := $(TIMING_INPUTS) $(FLOW_LIB)/post_place.tcl flow/$(FLOW_DESIGN)/clock.tcl
+
+.PHONY: cts route fill final gds views eco signoff
+
+cts:    $(CTS_DB)
+route:  $(ROUTED_DB)
+fill:   $(FILL_DB)
+final:  $(FINAL_DB)
+gds:    $(FINAL_GDS)
+views:  $(VIEWS)
+eco:    $(ECO_GDS)
+
+# ------------------------------------------------------------------------------
+# Clock tree and routing
+# ------------------------------------------------------------------------------
+
+$(CTS_DB): $(call stamps,$(PLACED_DB) $(POST_PLACE_INPUTS) $(FLOW_LIB)/cts.tcl)
+	$(call run_stage,cts,$(PLACED_DB),$@)
+
+$(GROUTE_DB): $(call stamps,$(CTS_DB) $(POST_PLACE_INPUTS) $(FLOW_LIB)/global_route.tcl)
+	$(call run_stage,global_route,$(CTS_DB),$@)
+
+$(FILL_DB): $(call stamps,$(GROUTE_DB) $(COMMON_INPUTS) $(FLOW_LIB)/post_place.tcl $(FLOW_LIB)/fill.tcl)
+	$(call run_stage,fill,$(GROUTE_DB),$@)
+
+$(ROUTED_DB): $(call stamps,$(FILL_DB) $(COMMON_INPUTS) $(FLOW_LIB)/detail_route.tcl)
+	$(call run_stage,detail_route,$(FILL_DB),$@)
+
+# ------------------------------------------------------------------------------
+# Final database and stream-out
+# ------------------------------------------------------------------------------
+
+$(FINAL_DB): $(call stamps,$(ROUTED_DB) $(POST_PLACE_INPUTS) $(FLOW_LIB)/finish.tcl)
+	$(call run_stage,finish,$(ROUTED_DB),$@)
+
+# Kit views read by the stream-out, at their installed paths
+PYTHON_EXE   ?= python3
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+STREAM_VTS   := R L SL
+STREAM_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,$(STREAM_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+STREAM_GDS   := $(foreach vt,$(STREAM_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# The kit ships no layout of its fake macros, so they stay black boxes
+define stream_gds
+	@start=$$(date +%s); \
+	$(PYTHON_EXE) $(FLOW_LIB)/stream_gds.py --top $(FLOW_DESIGN) --def $(basename $(1)).def \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(STREAM_LEFS) --gds $(STREAM_GDS) \
+	    --black-box 'fake(ram|regfile)_.*' --out $(2) > $(basename $(2))_stream.log 2>&1 \
+	    || { tail -n 20 $(basename $(2))_stream.log; rm -f $(2); echo "FAIL $(notdir $(2)), see $(basename $(2))_stream.log"; exit 1; }; \
+	echo "done $(notdir $(2)) in $$(( $$(date +%s) - start )) s"
+endef
+
+$(FINAL_GDS): $(call stamps,$(FINAL_DB) $(FLOW_LIB)/stream_gds.py)
+	$(call stream_gds,$(FINAL_DB),$@)
+
+# ------------------------------------------------------------------------------
+# Hand-off views, one corner or mode a session
+# ------------------------------------------------------------------------------
+
+# views.tcl reads the view, corner or mode from the output's name
+
+VIEW_INPUTS := $(FINAL_DB) $(COMMON_INPUTS) $(FLOW_LIB)/post_place.tcl $(FLOW_LIB)/views.tcl
+
+$(VIEWS_DIR)/$(FLOW_DESIGN).lef: $(call stamps,$(VIEW_INPUTS))
+	$(call run_stage,views,$(FINAL_DB),$@)
+
+$(VIEWS_DIR)/$(FLOW_DESIGN)_%.lib: $(call stamps,$(VIEW_INPUTS) constraints/$(FLOW_DESIGN)_func.sdc)
+	$(call run_stage,views,$(FINAL_DB),$@)
+
+$(VIEWS_DIR)/$(FLOW_DESIGN)_%.sdc: $(call stamps,$(VIEW_INPUTS) constraints/$(FLOW_DESIGN)_%.sdc)
+	$(call run_stage,views,$(FINAL_DB),$@)
+
+# ------------------------------------------------------------------------------
+# ECO round on the routed block
+# ------------------------------------------------------------------------------
+
+$(ECO_DB): $(call stamps,$(FINAL_DB) $(POST_PLACE_INPUTS) $(FLOW_LIB)/eco.tcl flow/$(FLOW_DESIGN)/eco.tcl)
+	$(call run_stage,eco,$(FINAL_DB),$@)
+
+$(ECO_FINAL_DB): $(call stamps,$(ECO_DB) $(POST_PLACE_INPUTS) $(FLOW_LIB)/finish.tcl)
+	$(call run_stage,finish,$(ECO_DB),$@)
+
+$(ECO_GDS): $(call stamps,$(ECO_FINAL_DB) $(FLOW_LIB)/stream_gds.py)
+	$(call stream_gds,$(ECO_FINAL_DB),$@)
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# Every check runs, and make fails at the end if any of them failed
+signoff: $(FINAL_GDS) $(VIEWS)
+	@status=0; \
+	signoff run $(CONFIG) -j $(CORES) --out build/signoff/$(FLOW_DESIGN) || status=1; \
+	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl || status=1; \
+	openroad -no_init -no_splash -exit scripts/clock_report.tcl || status=1; \
+	openroad -no_init -no_splash -exit scripts/slvt_share.tcl || status=1; \
+	exit $$status

@@ -1,0 +1,69 @@
+# ==============================================================================
+# global_route.tcl    Global routing, repair on routed parasitics
+# ==============================================================================
+
+source flow/lib/common.tcl
+source flow/lib/post_place.tcl
+source $block_dir/clock.tcl
+load_corners $::env(FLOW_INPUT) {slow fast}
+read_timing
+
+# Parasitics are estimated only for clock nets that are propagated
+set_propagated_clock [all_clocks]
+
+set stage [file rootname $::env(FLOW_OUTPUT)]
+
+# ------------------------------------------------------------------------------
+# Layers
+# ------------------------------------------------------------------------------
+
+# M1 carries the cell pins and the rails, so signals route from M2. Clocks
+# keep to M4 and above, where the wires are wider.
+set top_signal_layer [lindex $signal_layers 1]
+set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
+set_global_routing_layer_adjustment M2-$top_signal_layer 0.25
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file ${stage}_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+read_built_timing
+report_corner_slacks {slow fast} ${stage}_routed.rpt
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $max_utilization
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file ${stage}_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -hold \
+    -setup_margin $setup_margin \
+    -hold_margin $hold_margin \
+    -max_utilization $max_utilization
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file ${stage}_congestion_timing.rpt
+
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+
+# The kit's technology LEF has no antenna rules, so this check can only find
+# a fault if the rules are added to it
+check_antennas -report_file ${stage}_antennas.rpt
+
+estimate_parasitics -global_routing
+report_corner_slacks {slow fast} ${stage}_repair.rpt
+save_stage $::env(FLOW_OUTPUT) 1
