@@ -93,11 +93,14 @@ VIEW_INPUTS := $(FINAL_DB) $(COMMON_INPUTS) $(FLOW_LIB)/post_place.tcl $(FLOW_LI
 $(VIEWS_DIR)/$(FLOW_DESIGN).lef: $(call stamps,$(VIEW_INPUTS))
 	$(call run_stage,views,$(FINAL_DB),$@)
 
-$(VIEWS_DIR)/$(FLOW_DESIGN)_%.lib: $(call stamps,$(VIEW_INPUTS) constraints/$(FLOW_DESIGN)_func.sdc)
-	$(call run_stage,views,$(FINAL_DB),$@)
+# Explicit rules, so that make keeps the stamps of the constraint files
+define view_rule
+$(VIEWS_DIR)/$(FLOW_DESIGN)_$(1).$(2): $(call stamps,$(VIEW_INPUTS) constraints/$(FLOW_DESIGN)_$(3).sdc)
+	$$(call run_stage,views,$(FINAL_DB),$$@)
+endef
 
-$(VIEWS_DIR)/$(FLOW_DESIGN)_%.sdc: $(call stamps,$(VIEW_INPUTS) constraints/$(FLOW_DESIGN)_%.sdc)
-	$(call run_stage,views,$(FINAL_DB),$@)
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rule,$(corner),lib,func)))
+$(foreach mode,$(VIEW_MODES),$(eval $(call view_rule,$(mode),sdc,$(mode))))
 
 # ------------------------------------------------------------------------------
 # ECO round on the routed block

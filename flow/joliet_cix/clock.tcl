@@ -29,7 +29,7 @@ set gate_cluster_size     4
 set gate_cluster_diameter 30
 
 # Macros tap the trunk at most this many buffers below the root buffer
-set macro_tap_depth 3
+set macro_tap_depth 2
 
 # Branch balance after the tree, at the slow corner with the SDC's derates.
 # Every group of sinks is delayed up to the latest group's mean arrival, but

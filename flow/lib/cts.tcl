@@ -332,23 +332,74 @@ proc sink_groups {root_net} {
     return $groups
 }
 
+# Mean arrival and sink pins of each group of a domain
+proc group_means {port root_net} {
+    set means {}
+    dict for {group names} [sink_groups $root_net] {
+        set pins      [lmap name $names {sta::find_pin $name}]
+        set latencies [lmap pin $pins {rise_latency $pin $port}]
+        if {"" in $latencies} {
+            utl::error FLW 52 "$port reaches no rising edge to a sink on $group."
+        }
+        dict set means $group [list [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}] $pins]
+    }
+    return $means
+}
+
 # Parasitics are estimated only for clock nets that are propagated
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack -max
+
+# A group later than the ceiling sets the insertion delay, and no buffer
+# can make it earlier. Every tree buffer from such a group up to its root
+# takes the stronger root buffer cell, which the balance then evens out.
+set upsized {}
+dict for {port root_net} [root_nets $clock_ports] {
+    dict for {group entry} [group_means $port $root_net] {
+        lassign $entry mean pins
+        if {$mean <= $balance_ceiling} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin [lindex $pins 0]]
+        while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            set driver NULL
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
+                }
+            }
+            if {$driver eq "NULL"} {
+                break
+            }
+            set master [[$driver getMaster] getName]
+            if {$master eq $clock_buffer} {
+                $driver swapMaster [[ord::get_db] findMaster $root_buffer]
+                dict set upsized [$driver getName] 1
+            } elseif {![dict exists $buffer_masters $master] && ![regexp $clock_gate_pattern $master]} {
+                break
+            }
+            # A clock gate is passed through its clock pin
+            set iterm [$driver findITerm CLK]
+            if {$iterm eq "NULL"} {
+                foreach input [$driver getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                        set iterm $input
+                    }
+                }
+            }
+        }
+    }
+}
+puts "Tree buffers upsized on late branches: [dict size $upsized]"
+
 set inserted 0
 for {set pass 1} {$pass <= $balance_passes} {incr pass} {
     estimate_parasitics -placement
     sta::worst_slack -max
     set root_nets [root_nets $clock_ports]
     foreach port $clock_ports {
-        set means {}
-        dict for {group names} [sink_groups [dict get $root_nets $port]] {
-            set pins [lmap name $names {sta::find_pin $name}]
-            set latencies [lmap pin $pins {rise_latency $pin $port}]
-            if {"" in $latencies} {
-                utl::error FLW 52 "$port reaches no rising edge to a sink on $group."
-            }
-            dict set means $group [list [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}] $pins]
-        }
+        set means  [group_means $port [dict get $root_nets $port]]
         set sorted [lsort -real [lmap {group entry} $means {lindex $entry 0}]]
         set target [expr {min([lindex $sorted end], $balance_ceiling)}]
         puts [format "Pass %d %-9s %4d groups, mean arrivals %.1f to %.1f ps, target %.1f ps" \

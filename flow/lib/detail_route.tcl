@@ -16,9 +16,8 @@ if {![grt::have_routes]} {
 # ------------------------------------------------------------------------------
 
 set top_signal_layer [lindex $signal_layers 1]
+set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
 detailed_route \
-    -bottom_routing_layer M2 \
-    -top_routing_layer $top_signal_layer \
     -output_drc ${stage}_drc.rpt \
     -output_maze ${stage}_maze.log \
     -drc_report_iter_step 5 \

@@ -98,9 +98,8 @@ puts "Nets routed again: $rerouted"
 global_route -end_incremental -congestion_report_file ${stage}_congestion.rpt
 
 set top_signal_layer [lindex $signal_layers 1]
+set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
 detailed_route \
-    -bottom_routing_layer M2 \
-    -top_routing_layer $top_signal_layer \
     -output_drc ${stage}_drc.rpt \
     -verbose 1
 check_antennas -report_file ${stage}_antennas.rpt

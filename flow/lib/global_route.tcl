@@ -21,14 +21,19 @@ set stage [file rootname $::env(FLOW_OUTPUT)]
 # keep to M4 and above, where the wires are wider.
 set top_signal_layer [lindex $signal_layers 1]
 set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
-set_global_routing_layer_adjustment M2-$top_signal_layer 0.25
+
+# M2 and M3 keep the platform's reduction for pin access. The upper layers
+# take less, since the only overflow at 0.25 stood on M4 and M6 over the
+# east end of the macro band, with M7 at 9% use.
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-$top_signal_layer 0.15
 
 # ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------
 
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file ${stage}_congestion.rpt -verbose
+global_route -congestion_iterations 30 -congestion_report_file ${stage}_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 read_built_timing

@@ -1,5 +1,5 @@
 # ==============================================================================
-# post_place.tcl    Shared steps of the stages after placement
+# post_place.tcl    Corners, timing and fill after placement
 # ==============================================================================
 
 # ------------------------------------------------------------------------------
@@ -77,15 +77,17 @@ proc report_corner_slacks {corners file_name} {
 # Fill
 # ------------------------------------------------------------------------------
 
-# Decaps and fillers of the tap cell's threshold voltage
+# Decaps and fillers of every threshold voltage in use. The placer fills
+# each gap with cells of its neighbours' implant, so it needs all of them.
 proc fill_masters {} {
-    set vt_suffix [lindex [split $::tap_cell _] end]
     set masters {}
     foreach lib [[ord::get_db] getLibs] {
         foreach master [$lib getMasters] {
             set name [$master getName]
-            if {[string match DECAP*_$vt_suffix $name] || [string match FILLER*_$vt_suffix $name]} {
-                lappend masters $name
+            foreach vt $::vt_flavours {
+                if {[string match DECAP*_$vt $name] || [string match FILLER*_$vt $name]} {
+                    lappend masters $name
+                }
             }
         }
     }

@@ -67,10 +67,16 @@ def main():
         if cell.is_empty() and not (black_box and black_box.fullmatch(cell.name)):
             faults.append(f"cell {cell.name} has no layout")
 
-    # Every routed DEF has signal vias between M2 and M3
-    via2 = result.find_layer(db.LayerInfo(25, 0))
-    if via2 is None or result.top_cell().begin_shapes_rec(via2).at_end():
-        faults.append("no V2 shapes, so the router's vias were lost")
+    # Each via that the routing uses must have come through with its shapes
+    with open(args.def_file) as file:
+        text = file.read()
+    used = set()
+    for section in re.findall(r"^(?:SPECIALNETS|NETS) \d+ ;(.*?)^END (?:SPECIALNETS|NETS)", text, re.M | re.S):
+        used.update(re.findall(r"\)\s+([A-Za-z_]\w*)", section))
+    used -= {"NEW", "MASK", "RECT", "VIRTUAL", "SHAPE", "STYLE"}
+    for via in sorted(used):
+        if not result.has_cell(f"VIA_{via}") or result.cell(f"VIA_{via}").is_empty():
+            faults.append(f"via {via} of the routing has no shapes")
 
     # Each port needs its label on its pin shape
     labels = 0
