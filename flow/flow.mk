@@ -9,7 +9,9 @@ FLOW_LIB     := flow/lib
 FLOW_SETUP   := flow/$(FLOW_DESIGN)/setup.tcl
 FLOW_BUILD   ?= build/$(FLOW_DESIGN)
 FLOW_NETLIST := $(FLOW_BUILD)/1_synth/$(FLOW_DESIGN).v
-FLOW_THREADS ?= $(or $(CORES),4)
+# Every stage runs at one pinned thread count, so that a rebuild repeats the
+# recorded runs exactly
+FLOW_THREADS := 8
 
 FLOOR_DIR    := $(FLOW_BUILD)/2_floorplan
 PLACE_DIR    := $(FLOW_BUILD)/3_place

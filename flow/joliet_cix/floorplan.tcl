@@ -114,9 +114,11 @@ set_io_pin_constraint -pin_names {m_axis_*}      -region right:$core_y0-$side_y1
 proc south_x {fraction} {
     return [expr {$::core_x0 + $fraction * $::core_width}]
 }
-set pin_y     0.0
+# place_pin takes the pin's centre, so a pin half its depth above the edge
+# lies wholly inside the die
 set pin_width 0.024
 set pin_depth 0.2
+set pin_y     [expr {$pin_depth / 2}]
 place_pin -pin_name clk_line -layer M5 -location [list [south_x 0.06] $pin_y] -pin_size [list $pin_width $pin_depth]
 place_pin -pin_name hclk     -layer M5 -location [list [south_x 0.25] $pin_y] -pin_size [list $pin_width $pin_depth]
 place_pin -pin_name clk_core -layer M5 -location [list [south_x 0.50] $pin_y] -pin_size [list $pin_width $pin_depth]

@@ -191,8 +191,8 @@ proc write_stage_report {db_file {timing 0}} {
     set core  [$block getCoreArea]
     set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
 
-    set counts [dict create macro 0 tap 0 flop 0 scan_flop 0 buffer 0 logic 0 slvt 0]
-    set areas  [dict create macro 0.0 tap 0.0 cell 0.0]
+    set counts [dict create macro 0 tap 0 fill 0 flop 0 scan_flop 0 buffer 0 logic 0 slvt 0]
+    set areas  [dict create macro 0.0 tap 0.0 fill 0.0 cell 0.0]
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set cell   [$master getName]
@@ -205,6 +205,13 @@ proc write_stage_report {db_file {timing 0}} {
         if {[string match TAPCELL* $cell]} {
             dict incr counts tap
             dict set areas tap [expr {[dict get $areas tap] + $area}]
+            continue
+        }
+        # Decap and filler cells, placed by the fill stage, are no logic and
+        # are left out of the cell count and the utilization
+        if {[string match DECAP* $cell] || [string match FILLER* $cell]} {
+            dict incr counts fill
+            dict set areas fill [expr {[dict get $areas fill] + $area}]
             continue
         }
         dict set areas cell [expr {[dict get $areas cell] + $area}]
@@ -229,6 +236,7 @@ proc write_stage_report {db_file {timing 0}} {
     puts $report [format "%-24s %12.1f um2" "core area"              $core_area]
     puts $report [format "%-24s %12.1f um2" "standard cell area"     [dict get $areas cell]]
     puts $report [format "%-24s %12.1f um2" "tap area"               [dict get $areas tap]]
+    puts $report [format "%-24s %12.1f um2" "decap and filler area"  [dict get $areas fill]]
     puts $report [format "%-24s %12.1f um2" "macro area"             [dict get $areas macro]]
     puts $report [format "%-24s %12.1f %%"  "utilization"            [expr {100.0 * $used / $core_area}]]
     puts $report ""
@@ -238,6 +246,7 @@ proc write_stage_report {db_file {timing 0}} {
     puts $report [format "%-24s %12d" "  buffers and inverters"      [dict get $counts buffer]]
     puts $report [format "%-24s %12d" "  other logic"                [dict get $counts logic]]
     puts $report [format "%-24s %12d" "taps"                         [dict get $counts tap]]
+    puts $report [format "%-24s %12d" "decap and filler cells"       [dict get $counts fill]]
     puts $report [format "%-24s %12d" "macros"                       [dict get $counts macro]]
     puts $report [format "%-24s %12.1f %%" "SLVT share"              [expr {$cells ? 100.0 * [dict get $counts slvt] / $cells : 0.0}]]
 

@@ -270,7 +270,7 @@ estimate_parasitics -placement
 # appends a number to the names given.
 foreach {iterm port} $macro_pins place $macro_places {
     insert_buffer -buffer_cell $clock_buffer -load_pins [sta::find_pin [pin_name $iterm]] -location $place \
-        -buffer_name clock_macro -net_name clock_macro
+        -buffer_name clock_macro_buf -net_name clock_macro_net
 }
 
 # ------------------------------------------------------------------------------
@@ -422,7 +422,7 @@ for {set pass 1} {$pass <= $balance_passes} {incr pass} {
             set centre [list [ord::dbu_to_microns [expr {$x / [llength $pins]}]] [ord::dbu_to_microns [expr {$y / [llength $pins]}]]]
             for {set i 0} {$i < $count} {incr i} {
                 insert_buffer -buffer_cell $clock_buffer -load_pins $pins -location $centre \
-                    -buffer_name clock_balance -net_name clock_balance
+                    -buffer_name clock_balance_buf -net_name clock_balance_net
                 incr inserted
             }
         }
