@@ -18,6 +18,15 @@ source constraints/clocks.tcl
 # Functional mode: the OCCs pass the PLL clocks and the hclk mux passes hclk
 set_case_analysis 0 [get_ports test_mode]
 
+# In func test_mode is low at each OCC's control synchronizer, so fast_stop
+# stays low and the falling-edge enable flop holds QN at 1 from the third
+# fast edge after power-up: each OCC passes its PLL clock. Holding the pin
+# takes the CLK to QN arc out of the clock path, which would otherwise give
+# every register a second arrival from the falling edge. The OCC bench
+# asserts QN at 1 throughout its functional phase.
+set_case_analysis 1 [get_pins {u_occ_core.u_fast_enable/QN}]
+set_case_analysis 1 [get_pins {u_occ_line.u_fast_enable/QN}]
+
 # scan_en is left free, unlike in the sign-off modes. The shift paths then run
 # on the functional trees, which tclk also takes in shift, and get hold repair.
 
@@ -48,3 +57,8 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en]
 # The hold of scan_en is judged in shift against tclk at the register latency.
 # Here tclk reaches no register, so hold would be checked against an ideal edge.
 set_false_path -hold -from [get_ports scan_en]
+
+# scan_in and the OCC programming inputs are judged for hold in shift and
+# capture, against tclk at the register latency. Here tclk reaches no
+# register, so hold would be checked against an ideal edge, as for scan_en.
+set_false_path -hold -from [get_ports {scan_in[*] test_occ_core test_occ_line test_occ_double}]

@@ -139,6 +139,42 @@ module occ_tb;
             $display("ERROR %0.3f ns: %0s", $realtime, message);
     endtask
 
+    // -------------------------------------------------------------------------
+    // Functional-mode enable
+    // -------------------------------------------------------------------------
+
+    // The func and flow SDCs hold u_fast_enable/QN at 1 by case analysis.
+    // This asserts it: once test_mode has been low for five rising edges of
+    // an OCC's fast clock, the enable reads 1 at every later rising edge.
+    localparam integer FUNC_SETTLE_EDGES = 5;
+    integer core_func_edges = 0;
+    integer line_func_edges = 0;
+    integer func_enable_checks = 0;
+
+    always @(posedge clk_core) begin
+        if (test_mode !== 1'b0)
+            core_func_edges = 0;
+        else if (core_func_edges < FUNC_SETTLE_EDGES)
+            core_func_edges = core_func_edges + 1;
+        else begin
+            func_enable_checks = func_enable_checks + 1;
+            if (u_occ_core.fast_enable !== 1'b1)
+                fail("u_occ_core.u_fast_enable/QN is not 1 in func");
+        end
+    end
+
+    always @(posedge clk_line) begin
+        if (test_mode !== 1'b0)
+            line_func_edges = 0;
+        else if (line_func_edges < FUNC_SETTLE_EDGES)
+            line_func_edges = line_func_edges + 1;
+        else begin
+            func_enable_checks = func_enable_checks + 1;
+            if (u_occ_line.fast_enable !== 1'b1)
+                fail("u_occ_line.u_fast_enable/QN is not 1 in func");
+        end
+    end
+
     task automatic wait_ps(input integer delay);
         #(delay / 1000.0);
     endtask
@@ -427,6 +463,9 @@ module occ_tb;
         $display("scan_en fall phase bins hit: clk_core %0d/%0d, clk_line %0d/%0d  tclk at power-up: %0s",
                  core_bins, PHASE_BINS, line_bins, PHASE_BINS,
                  (tclk_level == 0) ? "0" : (tclk_level == 1) ? "1" : "x");
+        $display("functional enable checked at %0d fast edges", func_enable_checks);
+        if (func_enable_checks == 0)
+            fail("the functional enable was never checked");
         if (errors == 0) begin
             $display("OCC TEST PASS  seed %0d", run_seed);
             $finish;
