@@ -7,7 +7,7 @@ SHELL   := /bin/bash
 CONFIG  := signoff/joliet_cix.toml
 CORES   ?= 6
 
-.PHONY: all ci bench mutants coverage early model signoff clean
+.PHONY: all ci function bench mutants coverage early model signoff clean
 
 all: place
 
@@ -24,6 +24,9 @@ mutants:
 coverage:
 	signoff run $(CONFIG) -j $(CORES) --only coverage --out build/signoff/coverage
 
+function:
+	signoff run $(CONFIG) -j $(CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
 include model/model.mk
 include flow/flow.mk
 include tests/checks.mk
@@ -38,7 +41,7 @@ early: $(PLACED_DB)
 check-floorplan: $(PLACED_DB)
 	openroad -exit -no_init scripts/check_floorplan.tcl
 
-ci: mutants place early check-floorplan scan-flush reset-x
+ci: function place early check-floorplan scan-flush reset-x occ
 
 clean:
 	rm -rf build/joliet_cix build/signoff
