@@ -59,6 +59,10 @@ $(ROUTED_DB): $(call stamps,$(FILL_DB) $(COMMON_INPUTS) $(FLOW_LIB)/detail_route
 $(FINAL_DB): $(call stamps,$(ROUTED_DB) $(POST_PLACE_INPUTS) $(FLOW_LIB)/finish.tcl)
 	$(call run_stage,finish,$(ROUTED_DB),$@)
 
+# Netlist and parasitics come with the final database
+$(FINAL_DIR)/$(FLOW_DESIGN).v $(FINAL_DIR)/$(FLOW_DESIGN).spef: $(FINAL_DB)
+	@test -s $@ || { echo "FAIL $@ was not written"; exit 1; }
+
 # Kit views read by the stream-out, at their installed paths
 PYTHON_EXE   ?= python3
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -119,11 +123,21 @@ $(ECO_GDS): $(call stamps,$(ECO_FINAL_DB) $(FLOW_LIB)/stream_gds.py)
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# Every check runs, and make fails at the end if any of them failed
-signoff: $(FINAL_GDS) $(VIEWS)
+# Every check runs, and make fails at the end if any of them failed. The
+# own scripts cover what the sign-off command does not measure.
+SIGNOFF_OUT := build/signoff/$(FLOW_DESIGN)
+
+signoff: $(FINAL_GDS) $(VIEWS) $(FINAL_DIR)/$(FLOW_DESIGN).v
 	@status=0; \
-	signoff run $(CONFIG) -j $(CORES) --out build/signoff/$(FLOW_DESIGN) || status=1; \
+	signoff run $(CONFIG) -j $(CORES) --out $(SIGNOFF_OUT) || status=1; \
 	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl || status=1; \
 	openroad -no_init -no_splash -exit scripts/clock_report.tcl || status=1; \
 	openroad -no_init -no_splash -exit scripts/slvt_share.tcl || status=1; \
+	$(PYTHON_EXE) scripts/ir_report.py --flow-log $(FINAL_DIR)/$(FLOW_DESIGN).log \
+	    --signoff $(SIGNOFF_OUT)/report.json || status=1; \
+	SCAN_DB=$(FINAL_DB) SCAN_REPORT=$(CHECKS_CHAINS) \
+	    tests/cases/scan/run_scan.sh $(CHECKS_DIR)/scan_final || status=1; \
+	RESET_X_NETLIST=$(FINAL_DIR)/$(FLOW_DESIGN).v \
+	    tests/cases/reset_x/run_reset_x.sh netlist $(CHECKS_DIR)/reset_x_final || status=1; \
+	tests/cases/occ/run_occ.sh $(CHECKS_DIR)/occ || status=1; \
 	exit $$status

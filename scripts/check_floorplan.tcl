@@ -21,6 +21,9 @@ set target_signal_top   M7
 set target_supply_top   M9
 set channel_range       {8.0 12.0}
 
+# Die outline fixed at RTL freeze, width and height in um
+set frozen_die          {239.166 150.390}
+
 # Macro pairs from west to east, west macro first
 set macro_order {
     u_bank0   u_bank1
@@ -107,6 +110,11 @@ result [expr {abs($aspect - $target_aspect) <= $aspect_margin * $target_aspect}]
     [format "%.3f (%.3f x %.3f um)" $aspect $core_width $core_height]
 odb::dbDatabase_destroy $floorplan
 
+set die_width  [um [$die dx]]
+set die_height [um [$die dy]]
+result [expr {abs($die_width - [lindex $frozen_die 0]) < 1e-3 && abs($die_height - [lindex $frozen_die 1]) < 1e-3}] \
+    "frozen die outline" [format "%.3f x %.3f um, %.1f um2" $die_width $die_height [expr {$die_width * $die_height}]]
+
 # ------------------------------------------------------------------------------
 # Macro order and orientation
 # ------------------------------------------------------------------------------
@@ -188,8 +196,9 @@ foreach bterm [$block getBTerms] {
     set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
     set layer_ok [expr {$side in {west east} ? $layer in {M4 M6} : $layer in {M5 M7}}]
     set below_ok [expr {$side ni {west east} || [$box yMax] <= $band_bottom}]
+    set inside_ok [expr {[$box xMin] >= [$die xMin] && [$box xMax] <= [$die xMax] && [$box yMin] >= [$die yMin] && [$box yMax] <= [$die yMax]}]
     dict incr counts $expected
-    if {$side ne $expected || !$layer_ok || !$below_ok} {
+    if {$side ne $expected || !$layer_ok || !$below_ok || !$inside_ok} {
         lappend wrong "$name ($side $layer)"
     }
 }

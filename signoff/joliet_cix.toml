@@ -50,6 +50,15 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]"]
+reason = "the slave takes NONSEQ and SEQ alike and treats BUSY as IDLE, so only htrans[1] is read"
+
+# ------------------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------------------
 
