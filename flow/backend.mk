@@ -125,11 +125,12 @@ $(ECO_GDS): $(call stamps,$(ECO_FINAL_DB) $(FLOW_LIB)/stream_gds.py)
 
 # Every check runs, and make fails at the end if any of them failed. The
 # own scripts cover what the sign-off command does not measure.
-SIGNOFF_OUT := build/signoff/$(FLOW_DESIGN)
+SIGNOFF_OUT   := build/signoff/$(FLOW_DESIGN)
+SIGNOFF_FLAGS ?=
 
 signoff: $(FINAL_GDS) $(VIEWS) $(FINAL_DIR)/$(FLOW_DESIGN).v
 	@status=0; \
-	signoff run $(CONFIG) -j $(CORES) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(CONFIG) -j $(CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl || status=1; \
 	openroad -no_init -no_splash -exit scripts/clock_report.tcl || status=1; \
 	openroad -no_init -no_splash -exit scripts/slvt_share.tcl || status=1; \

@@ -109,26 +109,65 @@ set side_y1 [expr {$band_y - $macro_halo}]
 set_io_pin_constraint -pin_names {desc_* resp_*} -region left:$core_y0-$side_y1
 set_io_pin_constraint -pin_names {m_axis_*}      -region right:$core_y0-$side_y1
 
+# Core straps of the grid below, each a VSS and VDD pair from the west edge
+# of the core: offset, pitch, width and spacing in um
+set straps {
+    M5 {0.300  5.40 0.120 0.072}
+    M6 {0.513  5.40 0.288 0.096}
+    M7 {2.000 21.60 0.544 0.480}
+    M8 {4.000 21.60 1.600 1.600}
+    M9 {2.000 21.60 1.600 1.600}
+}
+
+# The placed pins sit on a routing track that no vertical strap of their
+# layer covers, since the straps start just inside the core and would cut
+# the pin off from it
+proc clear_track {layer x {taken {}}} {
+    lassign [dict get $::straps $layer] offset pitch width spacing
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    set keep_out   [expr {[ord::dbu_to_microns [$tech_layer getWidth]] / 2 + [ord::dbu_to_microns [$tech_layer getSpacing]]}]
+    set pair_width [expr {2 * $width + $spacing}]
+    set best ""
+    foreach track [[[ord::get_db_block] findTrackGrid $tech_layer] getGridX] {
+        set track_x [ord::dbu_to_microns $track]
+        if {abs($track_x - $x) > $pitch || $track_x in $taken} {
+            continue
+        }
+        set phase [expr {fmod($track_x - $::core_x0 - $offset + $width / 2 + 10 * $pitch, $pitch)}]
+        if {$phase < $pair_width + $keep_out || $phase > $pitch - $keep_out} {
+            continue
+        }
+        if {$best eq "" || abs($track_x - $x) < abs($best - $x)} {
+            set best $track_x
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 22 "No clear $layer track near x = $x um."
+    }
+    return $best
+}
+
 # South edge, west to east: line clock and reset, AHB, core clock and test
-# control, with one scan-in/scan-out pair every sixteenth of the width
+# control, with one scan-in/scan-out pair every sixteenth of the width.
+# place_pin takes the pin's centre, so a pin half its depth above the edge
+# lies wholly inside the die.
 proc south_x {fraction} {
     return [expr {$::core_x0 + $fraction * $::core_width}]
 }
-# place_pin takes the pin's centre, so a pin half its depth above the edge
-# lies wholly inside the die
-set pin_width 0.024
 set pin_depth 0.2
 set pin_y     [expr {$pin_depth / 2}]
-place_pin -pin_name clk_line -layer M5 -location [list [south_x 0.06] $pin_y] -pin_size [list $pin_width $pin_depth]
-place_pin -pin_name hclk     -layer M5 -location [list [south_x 0.25] $pin_y] -pin_size [list $pin_width $pin_depth]
-place_pin -pin_name clk_core -layer M5 -location [list [south_x 0.50] $pin_y] -pin_size [list $pin_width $pin_depth]
-place_pin -pin_name tclk     -layer M5 -location [list [south_x 0.52] $pin_y] -pin_size [list $pin_width $pin_depth]
+
+foreach {clock fraction} {clk_line 0.06 hclk 0.25 clk_core 0.50 tclk 0.52} {
+    place_pin -pin_name $clock -layer M5 -location [list [clear_track M5 [south_x $fraction]] $pin_y] -pin_size [list 0.024 $pin_depth]
+}
 
 set chains [llength [get_ports scan_in*]]
 for {set i 0} {$i < $chains} {incr i} {
-    set x [south_x [expr {($i + 0.5) / $chains}]]
-    place_pin -pin_name scan_in\[$i\]  -layer M7 -location [list [expr {$x - 0.32}] $pin_y] -pin_size [list 0.032 $pin_depth]
-    place_pin -pin_name scan_out\[$i\] -layer M7 -location [list [expr {$x + 0.32}] $pin_y] -pin_size [list 0.032 $pin_depth]
+    set x        [south_x [expr {($i + 0.5) / $chains}]]
+    set in_x     [clear_track M7 [expr {$x - 0.32}]]
+    set out_x    [clear_track M7 [expr {$x + 0.32}] [list $in_x]]
+    place_pin -pin_name scan_in\[$i\]  -layer M7 -location [list $in_x  $pin_y] -pin_size [list 0.032 $pin_depth]
+    place_pin -pin_name scan_out\[$i\] -layer M7 -location [list $out_x $pin_y] -pin_size [list 0.032 $pin_depth]
 }
 
 set ahb_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready hreadyout hresp hrdata* hresetn}
@@ -147,14 +186,19 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 set_voltage_domain -power VDD -ground VSS
 
 # Rails and core straps, with the M8 and M9 mesh as the block pins
+proc core_strap {layer} {
+    lassign [dict get $::straps $layer] offset pitch width spacing
+    return [list -width $width -spacing $spacing -pitch $pitch -offset $offset]
+}
+
 define_pdn_grid -name core -voltage_domains Core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40  -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.480 -pitch 21.60 -offset 2.000
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 21.60 -offset 4.000
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch 21.60 -offset 2.000
+add_pdn_stripe -grid core -layer M5 {*}[core_strap M5]
+add_pdn_stripe -grid core -layer M6 {*}[core_strap M6]
+add_pdn_stripe -grid core -layer M7 {*}[core_strap M7]
+add_pdn_stripe -grid core -layer M8 {*}[core_strap M8]
+add_pdn_stripe -grid core -layer M9 {*}[core_strap M9]
 
 # pdngen's default V6 and V8 arrays break the kit's cut spacing
 add_pdn_connect -grid core -layers {M1 M2}
