@@ -30,6 +30,7 @@ function:
 include model/model.mk
 include flow/flow.mk
 include tests/checks.mk
+include tests/negative/negatives.mk
 
 # ------------------------------------------------------------------------------
 # Checks before routing

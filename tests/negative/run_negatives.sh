@@ -1,0 +1,234 @@
+#!/usr/bin/env bash
+# =============================================================================
+# run_negatives.sh    Own checks run once on deliberately bad inputs
+# =============================================================================
+
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+here=$root/tests/negative
+out=${NEGATIVE_DIR:-$root/build/negatives}
+placed_db=${NEGATIVE_PLACED_DB:-$root/build/joliet_cix/3_place/3_4_repair_timing.odb}
+floorplan_db=${NEGATIVE_FLOORPLAN_DB:-$root/build/joliet_cix/2_floorplan/2_2_scan_replace.odb}
+chains=${NEGATIVE_CHAINS:-$root/build/joliet_cix/3_place/scan_chains.rpt}
+netlist=${NEGATIVE_NETLIST:-$root/build/joliet_cix/1_synth/joliet_cix.v}
+final_db=${NEGATIVE_FINAL_DB:-$root/build/joliet_cix/final/joliet_cix.odb}
+final_spef=${NEGATIVE_FINAL_SPEF:-}
+final_log=${NEGATIVE_FINAL_LOG:-${final_db%.odb}.log}
+cases=${NEGATIVE_CASES:-"occ slvt floorplan scan reset_x clock ir"}
+
+# The checks source the flow settings by relative path
+cd "$root"
+mkdir -p "$out"
+
+openroad_run() {
+    openroad -no_init -no_splash -exit -threads 2 "$@"
+}
+
+require() {
+    local file
+    for file in "$@"; do
+        [ -s "$file" ] || { echo "$file is missing"; return 1; }
+    done
+}
+
+# =============================================================================
+# Cases
+# =============================================================================
+
+# Each case has a prepare step that writes the bad input into its folder, a
+# check step that runs the own check on it, and the lines that the check must
+# print: its verdict and the line naming the fault that was put in.
+
+# -----------------------------------------------------------------------------
+# OCC simulation
+# -----------------------------------------------------------------------------
+
+# u_fast_enable loses test_mode_sync, so the fast clock stops in func
+prepare_occ() {
+    require rtl/cix_occ.v || return 1
+    sed '/wire fast_stop *=/s/test_mode_sync & //' rtl/cix_occ.v > "$1/cix_occ.v"
+    if cmp -s rtl/cix_occ.v "$1/cix_occ.v"; then
+        echo "the fast_stop assignment was not found in rtl/cix_occ.v"
+        return 1
+    fi
+    diff rtl/cix_occ.v "$1/cix_occ.v"
+    return 0
+}
+
+check_occ() {
+    OCC_SOURCE="$1/cix_occ.v" tests/cases/occ/run_occ.sh "$1/run"
+}
+
+verdict_occ='^OCC FAIL: '
+cause_occ='u_fast_enable/QN is not 1 in func'
+
+# -----------------------------------------------------------------------------
+# SLVT share
+# -----------------------------------------------------------------------------
+
+prepare_slvt() {
+    require "$placed_db" || return 1
+    NEGATIVE_INPUT=$placed_db NEGATIVE_OUTPUT=$1/slvt.odb openroad_run "$here/slvt_swap.tcl"
+}
+
+check_slvt() {
+    SLVT_DB=$1/slvt.odb openroad_run scripts/slvt_share.tcl
+}
+
+verdict_slvt='^FAIL  SLVT share +[0-9.]+ %'
+cause_slvt=$verdict_slvt
+
+# -----------------------------------------------------------------------------
+# Floorplan and scan targets
+# -----------------------------------------------------------------------------
+
+prepare_floorplan() {
+    require "$placed_db" "$floorplan_db" || return 1
+    NEGATIVE_INPUT=$placed_db NEGATIVE_OUTPUT=$1/floorplan.odb openroad_run "$here/macro_move.tcl"
+}
+
+check_floorplan() {
+    FLOORPLAN_DB=$floorplan_db PLACED_DB=$1/floorplan.odb openroad_run scripts/check_floorplan.tcl
+}
+
+verdict_floorplan='^check_floorplan: [0-9]+ failed'
+cause_floorplan='^FAIL  macro order '
+
+# -----------------------------------------------------------------------------
+# Scan flush
+# -----------------------------------------------------------------------------
+
+scan_chain=3
+
+prepare_scan() {
+    require "$placed_db" "$chains" || return 1
+    NEGATIVE_INPUT=$placed_db NEGATIVE_OUTPUT=$1/scan.odb NEGATIVE_CHAIN=$scan_chain \
+        openroad_run "$here/chain_break.tcl"
+}
+
+check_scan() {
+    SCAN_DB=$1/scan.odb SCAN_REPORT=$chains tests/cases/scan/run_scan.sh "$1/run"
+}
+
+verdict_scan='^SCAN FAIL: [0-9]+ of [0-9]+ chains failed'
+cause_scan="^SCAN FAIL chain +$scan_chain "
+
+# -----------------------------------------------------------------------------
+# Four-state reset on the netlist
+# -----------------------------------------------------------------------------
+
+reset_port=desc_ready
+
+prepare_reset_x() {
+    require "$netlist" || return 1
+    python3 "$here/reset_drop.py" --netlist "$netlist" --output "$1/joliet_cix.v" --port $reset_port
+}
+
+check_reset_x() {
+    RESET_X_NETLIST=$1/joliet_cix.v tests/cases/reset_x/run_reset_x.sh netlist "$1/run"
+}
+
+verdict_reset_x='^RESET-X FAIL: '
+cause_reset_x="^RESET-X FAIL $reset_port +unknown"
+
+# -----------------------------------------------------------------------------
+# Clock skew and insertion delay
+# -----------------------------------------------------------------------------
+
+# A clk_line sink. Only that domain's row counts, so a domain that already
+# fails on the good database proves nothing here.
+clock_register=desc_ready_reg
+clock_domain=clk_line
+
+# The bad database is extracted again, as the finish stage does. A SPEF given
+# in NEGATIVE_FINAL_SPEF is read as it is instead. The new buffer nets then
+# have no parasitics, and read_spef warns (STA-1651) that the register has
+# left its leaf net.
+prepare_clock() {
+    require "$final_db" || return 1
+    local spef=$1/clock.spef
+    if [ -n "$final_spef" ]; then
+        require "$final_spef" || return 1
+        spef=
+    fi
+    FLOW_SETUP=flow/joliet_cix/setup.tcl FLOW_THREADS=2 NEGATIVE_INPUT=$final_db \
+        NEGATIVE_OUTPUT=$1/clock.odb NEGATIVE_SPEF=$spef NEGATIVE_REGISTER=$clock_register \
+        openroad_run "$here/clock_delay.tcl"
+}
+
+check_clock() {
+    CLOCK_DB=$1/clock.odb CLOCK_SPEF=${final_spef:-$1/clock.spef} openroad_run scripts/clock_report.tcl
+}
+
+verdict_clock='^FAIL  clock report: '
+cause_clock="^$clock_domain +SS .* FAIL\$"
+
+# -----------------------------------------------------------------------------
+# Static drop
+# -----------------------------------------------------------------------------
+
+prepare_ir() {
+    require scripts/ir_report.py "$final_log" || return 1
+    python3 "$here/ir_raise.py" --log "$final_log" --output "$1/finish.log"
+}
+
+check_ir() {
+    python3 scripts/ir_report.py --flow-log "$1/finish.log"
+}
+
+verdict_ir='^IR FAIL'
+cause_ir='^FAIL  VDD: flow drop'
+
+# =============================================================================
+# Runs
+# =============================================================================
+
+failures=0
+timing=()
+
+for name in $cases; do
+    if ! declare -F "prepare_$name" > /dev/null; then
+        echo "NEGATIVE FAIL $name: could not run, no such case"
+        failures=$((failures + 1))
+        continue
+    fi
+    folder=$out/$name
+    rm -rf "$folder"
+    mkdir -p "$folder"
+    start=$(date +%s)
+
+    verdict_pattern=verdict_$name
+    cause_pattern=cause_$name
+    if ! "prepare_$name" "$folder" > "$folder/prepare.log" 2>&1; then
+        echo "NEGATIVE FAIL $name: could not run, $(tail -n 1 "$folder/prepare.log")"
+        failures=$((failures + 1))
+    else
+        "check_$name" "$folder" > "$folder/check.log" 2>&1
+        status=$?
+        verdict=$(grep -E -m 1 "${!verdict_pattern}" "$folder/check.log" | tr -s ' ')
+        cause=$(grep -E -m 1 "${!cause_pattern}" "$folder/check.log" | tr -s ' ')
+        if [ $status -eq 0 ]; then
+            echo "NEGATIVE FAIL $name: check passed on a bad input"
+            failures=$((failures + 1))
+        elif [ -z "$verdict" ] || [ -z "$cause" ]; then
+            echo "NEGATIVE FAIL $name: could not run, the check stopped without its expected FAIL lines, see $folder/check.log"
+            failures=$((failures + 1))
+        elif [ "$verdict" = "$cause" ]; then
+            echo "NEGATIVE PASS $name: $verdict"
+        else
+            echo "NEGATIVE PASS $name: $verdict; $cause"
+        fi
+    fi
+    timing+=("$(printf '  %-10s %5d s' "$name" $(( $(date +%s) - start )))")
+done
+
+echo "Time by case:"
+printf '%s\n' "${timing[@]}"
+
+count=$(echo $cases | wc -w)
+if [ $failures -gt 0 ]; then
+    echo "NEGATIVES FAIL: $failures of $count cases"
+    exit 1
+fi
+echo "NEGATIVES PASS: $count of $count cases"
