@@ -15,7 +15,7 @@ netlist=${NEGATIVE_NETLIST:-$root/build/joliet_cix/1_synth/joliet_cix.v}
 final_db=${NEGATIVE_FINAL_DB:-$root/build/joliet_cix/final/joliet_cix.odb}
 final_spef=${NEGATIVE_FINAL_SPEF:-}
 final_log=${NEGATIVE_FINAL_LOG:-${final_db%.odb}.log}
-cases=${NEGATIVE_CASES:-"occ slvt floorplan scan reset_x clock ir"}
+cases=${NEGATIVE_CASES:-"occ slvt floorplan scan reset_x clock c_loop ir"}
 
 # The checks source the flow settings by relative path
 cd "$root"
@@ -163,6 +163,28 @@ check_clock() {
 
 verdict_clock='^FAIL  clock report: '
 cause_clock="^$clock_domain +SS .* FAIL\$"
+
+# -----------------------------------------------------------------------------
+# Bucket loop
+# -----------------------------------------------------------------------------
+
+# A late clock at one C stage register launches the loop late. The database
+# keeps the brackets of a register name escaped.
+loop_register='u_bucket_engine.c_tag\[15\]_reg'
+
+prepare_c_loop() {
+    require "$final_db" || return 1
+    FLOW_SETUP=flow/joliet_cix/setup.tcl FLOW_THREADS=2 NEGATIVE_INPUT=$final_db \
+        NEGATIVE_OUTPUT=$1/c_loop.odb NEGATIVE_SPEF=$1/c_loop.spef NEGATIVE_REGISTER=$loop_register \
+        openroad_run "$here/clock_delay.tcl"
+}
+
+check_c_loop() {
+    LOOP_DB=$1/c_loop.odb LOOP_SPEF=$1/c_loop.spef openroad_run scripts/c_loop_report.tcl
+}
+
+verdict_c_loop='^FAIL  C loop setup slack -'
+cause_c_loop='^Startpoint: u_bucket_engine\.c_tag\[15\]_reg'
 
 # -----------------------------------------------------------------------------
 # Static drop
