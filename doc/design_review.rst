@@ -19,17 +19,19 @@ and the Joliet-CIX Interface.
 
 Rows 1 to 10 come from the first round and rows 11 to 15 from the second.
 Each row names the testbench run (+test=NAME), model or run record that covers
-it. A row stays open until that cover has run and passed. Row 1 waits for the
-gate-level runs of the bench, and row 9 for sign-off timing in shift and
-capture on a routed database; the OCC simulation part of row 9 passes.
+it. A row stays open until that cover has run and passed. Row 9 stays open:
+sign-off timing in shift and capture ran on the routed database of run R006,
+with the OCC enables held by case analysis, and setup in capture and hold in
+shift and capture still miss (listed in signoff/pending). The OCC simulation
+part of row 9 passes.
 
 ===  ========================================  ========  ========================================  ==========================  ======
 No.  Failing case                              Severity  Fix or reason                             Covered by                  Status
 ===  ========================================  ========  ========================================  ==========================  ======
-1    The kit RAM model stores the OR of old    high      Own macro models in tb/, named in the     +test=repeat,               open
+1    The kit RAM model stores the OR of old    high      Own macro models in tb/, named in the     +test=repeat,               closed
      and new words and has no mask. A hit                sign-off configuration, with whole-word   +test=rollover, on RTL and
-     that replaces offset 0x1000 by 0x0800               writes. Read data registered in the       netlist
-     leaves 0x1800, and the third leaf page              cycle after the read (stage M, page
+     that replaces offset 0x1000 by 0x0800               writes. Read data registered in the       netlist (sign-off gatesim,
+     leaves 0x1800, and the third leaf page              cycle after the read (stage M, page       run R006)
      is ORed into the first.                             drains).
 
 2    A seed change clears the table in 256     high      The seed is taken at a segment end with   +test=seed (2,048 flush     closed
@@ -77,10 +79,10 @@ No.  Failing case                              Severity  Fix or reason          
      analysis cannot reach a registered                  analysis on the fast-enable register
      select.                                             outputs.
 
-10   The rule to come nearest 50,000 cells     medium    Not changed, because any setting from 6   placed timing report of     closed
-     picks a 12-entry window, adding about               to 12 is allowed after trial synthesis.   the C loop, trial
-     1,500 cells for no throughput.                      The setting is taken only if the placed   synthesis run record
-                                                         C loop meets 1.12 ns, else the largest
+10   The rule to come nearest 50,000 cells     medium    Not changed, because any setting from 6   placed and routed C loop    closed
+     picks a 12-entry window, adding about               to 12 is allowed after trial synthesis.   timing (+60.7 ps at SS,
+     1,500 cells for no throughput.                      The setting is taken only if the placed   run R006), trial
+                                                         C loop meets 1.12 ns, else the largest    synthesis run record
                                                          that does.
 
 11   The tclk-side OCC enable powers up set    high      tclk_enable is combinational from         OCC simulation with         closed

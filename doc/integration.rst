@@ -149,11 +149,25 @@ standard-cell power taken from the workload activity of the testbench.
 7 Sign-off Status
 =================
 
-The block is not signed off. The design has been placed (run R003 of the run
-table), with setup met at SS in every domain before the clock tree. The
-function checks of the sign-off command (design, bench, mutants, coverage) and
-its early run on the placed database (constraints, exceptions, port budgets
-and taps in every mode and corner) pass. The clock tree, routing, GDS, the full
-sign-off run and the hand-off views have not been built yet, so no hold,
-routed-timing, IR-drop, DRC or LVS figure exists. Timing through the RAMs
-rests on their typical-only views with a 10% derate and is an estimate.
+The block is not signed off. Run R006 built the routed GDS and the hand-off
+views, and the full sign-off run on it passed 24 checks. Four failed: static
+drop on VSS (3.75% against 3%), setup and hold slack, clock slew and tree
+structure at the OCCs, and slew on a scan enable branch together with the
+missing port buffers. Each failing item is listed in signoff/pending. The
+own clock report finds clk_core over its skew and insertion limits (201.7 ps
+and 457.6 ps at SS). Timing through the RAMs rests on their typical-only
+views with a 10% derate and is an estimate.
+
+
+8 Outline
+=========
+
+The outline was fixed at RTL freeze from the 56% starting utilization and the
+1.6:1 aspect at the frozen netlist.
+
+==========  ======================  ============
+Boundary    Width x height (um)     Area (um2)
+==========  ======================  ============
+die         239.166 x 150.390       35,968.2
+core        237.006 x 148.230       35,131.4
+==========  ======================  ============

@@ -7,15 +7,31 @@ Joliet-CIX Runs
 
 Each run below decided something. The table gives the last stage reached and
 the figures of that stage. WNS and TNS are setup figures at SS for clk_core,
-in ps, from the flow's own timing with ideal clocks before the clock tree.
-Hold is the worst of the slow and fast corners. Overflow and DRC columns stay
-empty until a run reaches the stage that measures them. Area is the core area with the standard-cell area in brackets.
+in ps, from the flow's own timing: with ideal clocks before the clock tree,
+with the built tree after it, and on extracted parasitics once routed. Hold
+is the worst of the slow and fast corners. Overflow and DRC columns stay
+empty until a run reaches the stage that measures them. Area is the core area
+with the standard-cell area in brackets. The sign-off figures of a run stand
+in its record.
 
-=====  =======  ==============  ======  ===  =====  ========  ===  ==================  =========================
-Run    Commit   Stage reached   WNS     TNS  Hold   Overflow  DRC  Area (um2)          Record
-=====  =======  ==============  ======  ===  =====  ========  ===  ==================  =========================
-R001   219a4ed  synthesis       +292.6  0    --     --        --   -- (4,005.8)        r001_trial_synthesis.rst
-R002   d9b5761  placement       +138.6  0    --     --        --   35,131.4 (5,414.6)  r002_first_placement.rst
-R003   f5b38ee  placement       +124.1  0    --     --        --   35,131.4 (5,375.5)  r003_scan_enable.rst
-R004   1674b7e  global route    +3.4    0    -48.5  0         --   35,131.4 (--)       r004_first_clock_tree.rst
-=====  =======  ==============  ======  ===  =====  ========  ===  ==================  =========================
+=====  =======  ==============  ======  =====  =====  ========  ===  ==================  =========================
+Run    Commit   Stage reached   WNS     TNS    Hold   Overflow  DRC  Area (um2)          Record
+=====  =======  ==============  ======  =====  =====  ========  ===  ==================  =========================
+R001   219a4ed  synthesis       +292.6  0      --     --        --   -- (4,005.8)        r001_trial_synthesis.rst
+R002   d9b5761  placement       +138.6  0      --     --        --   35,131.4 (5,414.6)  r002_first_placement.rst
+R003   f5b38ee  placement       +124.1  0      --     --        --   35,131.4 (5,375.5)  r003_scan_enable.rst
+R004   1674b7e  global route    +3.4    0      -48.5  0         --   35,131.4 (--)       r004_first_clock_tree.rst
+R005   fa2e87d  global route    +43.3   0      -5.7   0         --   35,131.4 (--)       r005_pins_off_track.rst
+R006   2b00136  sign-off        -34.6   -273   -1.6   0         0    35,131.4 (6,565.3)  r006_first_signoff.rst
+=====  =======  ==============  ======  =====  =====  ========  ===  ==================  =========================
+
+RTL Freeze
+----------
+
+The RTL is frozen at commit 2b00136, the netlist of runs R005 and R006
+(33,085 synthesized cells, INSERT_WINDOW 12). At that netlist the starting
+utilization of 56% and the 1.6:1 aspect give a core of 237.006 x 148.230 um
+and a die of **239.166 x 150.390 um, 35,968.2 um2** (die_area_um2 in the
+sign-off figures of R006). ``scripts/check_floorplan.tcl`` holds the die to
+that outline. Later RTL changes need a reason from a report, a review or a
+failing test.

@@ -8,34 +8,52 @@ pages and evicted flow heads to the storage DMA on a 256-bit AXI4-Stream. It is
 built flat in ASAP7 for clk_core at 1.12 ns (SS, 0.63 V, 100 C) with 12 SRAM
 macros, full scan and two on-chip clock controllers.
 
-<img src="runs/r003_placed.png" width="480" alt="Placed Joliet-CIX, run R003">
+<img src="runs/r006_routed.png" width="480" alt="Routed Joliet-CIX, run R006">
 
-The block is **not signed off**. It has reached placement; the clock tree, routing,
-GDS and the full sign-off run are the next work.
+The block is **not signed off**. Run R006 took the frozen RTL to a routed,
+filled GDS with its hand-off views, and the full sign-off run on it passed 24
+checks and failed four: ir, slack, clocks and electrical. Every failing item
+stands in `signoff/pending` with its figure and cause. The checks frozen,
+rebuilt, levels, faults and antenna had nothing to judge (no ECO start, no
+committed views, no hardened block, no project fault listed, no antenna rules
+in the kit).
+
+## RTL freeze
+
+The RTL is frozen at commit 2b00136 (INSERT_WINDOW 12, 33,085 synthesized
+cells). At that netlist the 56% starting utilization and the 1.6:1 aspect
+give a die of **239.166 x 150.390 um (35,968.2 um2)**, with a core of
+237.006 x 148.230 um. `scripts/check_floorplan.tcl` holds the die to that
+outline.
 
 ## Targets and results
 
-Each measured figure names the run and commit that produced it.
+Each measured figure names the run and commit that produced it. Sign-off
+figures come from `signoff run signoff/joliet_cix.toml` on the R006 database.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| clk_core setup at SS, placed, ideal clocks | 1.12 ns | +124.1 ps slack | R003, f5b38ee |
-| clk_line setup at SS, placed, ideal clocks | 1.28 ns | +235.3 ps slack | R003, f5b38ee |
-| hclk setup at SS, placed, ideal clocks | 4.0 ns | +1,221.2 ps slack | R003, f5b38ee |
-| Bucket loop (C stage) at SS, placed | 1.12 ns | +138.6 ps slack at INSERT_WINDOW 12 | R002, d9b5761 |
-| Core cycles per descriptor, random flows | at most 1.5 | 1.206 (bench `+test=workload`) | bench, 869e531 |
-| FIFO read to response FIFO | at most 8 core cycles | 6 (RTL assertion on in every run) | bench, 869e531 |
-| Placed cells | about 50,000 | 33,934 and 5,498 taps (the largest legal window; see R002) | R003, f5b38ee |
-| Starting utilization, aspect | 56%, 1.6:1 | 56.4% after scan swap, 1.600 | R003, f5b38ee |
-| Chains | at most 700 flops, one domain each | 16 chains, 105 to 524 flops, all 16 flushed | R003, f5b38ee |
-| SLVT share | at most 32% of cells | 0.2% | R003, f5b38ee |
-| Mutants caught, coverage | 26 of 30, 14 of 20; 90% lines and branches | 30 of 30, 18 of 20; 100% lines and branches | bench, 869e531 |
-| Skew, insertion delay | 80 ps, 350 ps | not measured (no clock tree yet) | |
-| Static IR drop | 3% per rail | not measured at sign-off | |
-| Hold, FF corner, routing, DRC, LVS | clean | not reached | |
+| clk_core setup at SS, routed, sign-off | 1.12 ns | -34.6 ps, 18 endpoints (bank macro write data) | R006, 2b00136 |
+| Hold at SS, TT, FF, sign-off | 0 ps | -388 ps in func (scan_in to SI), -101 ps in shift | R006, 2b00136 |
+| Setup and hold in shift and capture | 0 ps | capture setup -34.6 ps; shift hold, removal and output hold miss | R006, 2b00136 |
+| Bucket loop (C stage) at SS, routed | 1.12 ns | +60.7 ps slack (`scripts/c_loop_report.tcl`) | R006, 2b00136 |
+| Core cycles per descriptor, random flows | at most 1.5 | 1.206 (bench `+test=workload`) | R006, 2b00136 |
+| FIFO read to response FIFO | at most 8 core cycles | 6 (RTL assertion on in every run) | R006, 2b00136 |
+| Placed cells | about 50,000 | 45,302 and 5,498 taps after routing | R006, 2b00136 |
+| Starting utilization, aspect | 56%, 1.6:1 | 55.95% after scan swap, 1.599 | R006, 2b00136 |
+| Skew, insertion (own script) | 80 ps, 350 ps | clk_core 201.7 ps and 457.6 ps at SS (miss); clk_line 26.2 and 218.4; hclk 41.8 and 174.7 | R006, 2b00136 |
+| Chains | at most 700 flops, one domain each | 16 chains, 105 to 524 flops, all flushed on the final netlist | R006, 2b00136 |
+| SLVT share | at most 32% of cells | 4.1% | R006, 2b00136 |
+| Static IR drop, sign-off | 3% per rail | VDD 2.54%, VSS 3.75% (miss), at 82.2 mW | R006, 2b00136 |
+| Static IR drop, flow analysis | 3% per rail | VDD 1.52%, VSS 2.96% | R006, 2b00136 |
+| Routing, DRC, LVS | clean | 0 router violations; DRC passes on the 77 of 384 windows that the command sampled; LVS (traced connectivity, no ASAP7 deck) passes | R006, 2b00136 |
+| Mutants caught, coverage | 26 of 30, 14 of 20; 90% lines and branches | 30 of 30, 18 of 20; 100% lines and branches (99.5% and 98.7% by the main bench alone) | R006, 2b00136 |
 
 Timing through the RAMs rests on their typical-only views, derated 10%, so
-those figures are estimates.
+those figures are estimates. The two surviving mutants change the held
+values of `push_dest` and `push_source` in the egress packer while no beat
+is pushed, which only shows on `m_axis_tdest` while `m_axis_tvalid` is low,
+where the interface defines no value.
 
 ## Layout of the repository
 
@@ -62,15 +80,25 @@ Debian's `rumur`.
 
     make ci
 
-This runs `signoff run signoff/joliet_cix.toml --only lock,design,bench,mutants`,
+This runs `signoff run signoff/joliet_cix.toml --only lock,design,bench,coverage,mutants`,
 the flow from synthesis through repaired placement (it fails on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an unconnected
-supply), `signoff run --early` on the placed database, and
-`scripts/check_floorplan.tcl`, which holds the placed design to the floorplan and
-scan targets, the scan flush simulation through every chain of the placed
-netlist, and the four-state reset simulation on the RTL and the synthesized
-netlist. It runs at 6 threads, the count at which the run records were made.
+supply), `signoff run --early` on the placed database,
+`scripts/check_floorplan.tcl` (floorplan, outline and scan targets), the scan
+flush simulation through every chain of the placed netlist, the four-state
+reset simulation on the RTL and the synthesized netlist, and the OCC
+simulation. Every flow stage runs at 8 threads, the count at which the run
+records were made.
 
-Other targets: `make bench`, `make mutants`, `make coverage`, `make synth`,
-`make floorplan`, `make place`, `make model` (Murphi, outside CI), `make reset-x`,
-`make scan-flush`.
+`make signoff` builds the routed GDS and the hand-off views from a clean
+checkout (about two hours at 8 threads), runs the full sign-off command, and
+then the own scripts: floorplan check, clock skew and insertion at SS, TT and
+FF, SLVT share, C loop timing, the flow's IR drop beside the sign-off figure,
+and the scan flush, four-state reset and OCC simulations on the final
+netlist. `make negatives` runs each own script once on a deliberately bad
+input and passes only if every one of them fails.
+
+Other targets: `make bench`, `make mutants`, `make coverage`, `make function`,
+`make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
+`make final`, `make gds`, `make views`, `make eco`, `make model` (Murphi,
+outside CI), `make reset-x`, `make scan-flush`, `make occ`.
