@@ -87,14 +87,31 @@ balance of the tree stage, judged on placement estimates, put up to three
 buffers ahead of these groups. Extraction made them later still, and the
 macro taps, each a single buffer on a long wire, earlier.
 
+The IR report sets the flow's figure beside the command's:
+
+::
+
+   net    corner      power (mW)  drop (mV)  drop (%)
+   VDD    typical          38.50       9.58      1.52
+   VSS    typical          38.50      18.60      2.96
+   pass  drop/VDD    2.5356 % (at most 3), 17.7 mV at u_desc_fifo.u_regfile_low.u_macro
+   fail  drop/VSS    3.7533 % (at most 3), 26.3 mV at clkbuf_1_1__f_core_clock
+
 Sign-off
 --------
 
 The full run took 27 minutes at ``-j 8`` and ended in
 ``SIGNOFF FAIL joliet_cix (not signed off): 24 passed; failed: ir, slack,
 clocks, electrical``. With the failing items listed in ``signoff/pending``
-the same database is judged again, which must end in SIGNOFF OPEN. The
-checks grouped by result:
+a second full run on the same database (24 minutes) ended in:
+
+::
+
+   SIGNOFF OPEN joliet_cix (not signed off): 25 passed; open: ir, slack,
+   clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check passed there against the figures that the first run wrote.
+The checks of the first run grouped by result:
 
 ==========================================  ==================================================
 Result                                      Checks
@@ -160,5 +177,7 @@ Diagnosis and next run
   first register of each chain misses hold in shift. The cut is taken out,
   and in func a false path from ``scan_in`` (scan_en held at 0) stands in the
   sign-off SDC with its reason.
-* IR drop on VSS is twice the VDD figure in both analyses, which points at
-  the VSS side of the grid rather than at the load.
+* IR drop on VSS is twice the VDD figure in both analyses. A probe of the
+  final database counted the same straps and vias on both nets (for
+  example 11 M9 and 7 M8 straps, 15,175 and 15,263 M4 to M5 vias), so the
+  cause is not found yet.

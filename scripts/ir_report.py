@@ -102,8 +102,11 @@ def main():
             return 1
         print(f"status {check.get('status')}")
         for name in ("ir_drop_pct", "ir_drop_mv"):
-            if name in check.get("figures", {}):
-                print(f"{name:12} {check['figures'][name]}")
+            figure = check.get("figures", {}).get(name)
+            if isinstance(figure, dict):
+                figure = figure.get("value")
+            if figure is not None:
+                print(f"{name:12} {figure:.3f}")
         for item in check.get("items", []):
             print(f"{item.get('status', '?'):5} {item.get('name', '?'):16} {item.get('text', '')}")
         if check.get("status") != "pass":

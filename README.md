@@ -13,7 +13,8 @@ macros, full scan and two on-chip clock controllers.
 The block is **not signed off**. Run R006 took the frozen RTL to a routed,
 filled GDS with its hand-off views, and the full sign-off run on it passed 24
 checks and failed four: ir, slack, clocks and electrical. Every failing item
-stands in `signoff/pending` with its figure and cause. The checks frozen,
+stands in `signoff/pending` with its figure and cause, and the run with that
+list ends in SIGNOFF OPEN. The checks frozen,
 rebuilt, levels, faults and antenna had nothing to judge (no ECO start, no
 committed views, no hardened block, no project fault listed, no antenna rules
 in the kit).
