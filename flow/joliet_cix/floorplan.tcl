@@ -211,8 +211,14 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Each macro supply is a set of thin horizontal M4 strips. M5 straps at
 # 2.16 um cross all of them, where the core pitch would leave a drop of about
 # 13 mV along each strip.
+#
+# The grid keeps half a halo below each macro. Macros stand on the 2.16 um
+# grid and the halo is four rows, so the last rail under every macro is VSS,
+# and with a full halo pdngen stops the core M5 straps one rail short of it.
+# That rail then fed its row only through the M1 and M2 rails, over up to
+# 43 um, and doubled the VSS drop (R006).
 define_pdn_grid -name macros -voltage_domains Core -macro -cells {fakeram_256x128 fakeregfile_64x64} \
-    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+    -halo [list $macro_halo [expr {$macro_halo / 2}] $macro_halo $macro_halo]
 add_pdn_stripe -grid macros -layer M5 -width 0.120 -spacing 0.072 -pitch 2.16 -offset 0.600
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
