@@ -54,11 +54,7 @@ source constraints/crossings_scan.tcl
 # keeps the bound of a shift path, one tclk period with its 4.0 ns budget.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en]
 
-# The hold of scan_en is judged in shift against tclk at the register latency.
-# Here tclk reaches no register, so hold would be checked against an ideal edge.
+# Every sign-off mode holds scan_en by case analysis. The tester changes it
+# only while tclk is low, half a tclk period from any tclk edge, and here tclk
+# reaches no register, so a hold check would only see an ideal edge.
 set_false_path -hold -from [get_ports scan_en]
-
-# scan_in and the OCC programming inputs are judged for hold in shift and
-# capture, against tclk at the register latency. Here tclk reaches no
-# register, so hold would be checked against an ideal edge, as for scan_en.
-set_false_path -hold -from [get_ports {scan_in[*] test_occ_core test_occ_line test_occ_double}]
