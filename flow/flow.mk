@@ -2,8 +2,6 @@
 # flow.mk    OpenROAD stages from netlist to placed database
 # ==============================================================================
 
-include flow/synth.mk
-
 FLOW_DESIGN  := joliet_cix
 FLOW_LIB     := flow/lib
 FLOW_SETUP   := flow/$(FLOW_DESIGN)/setup.tcl
@@ -41,6 +39,8 @@ $(STAMP_DIR)/%.md5: % FORCE
 	@md5sum $< | cmp -s - $@ || md5sum $< > $@
 
 FORCE:
+
+include flow/synth.mk
 
 # ------------------------------------------------------------------------------
 # Stage runner

@@ -11,7 +11,7 @@ SYNTH_THREADS ?= 4
 synth: $(SYNTH_NETLIST)
 
 # ABC hangs with a long TMPDIR, so its scratch files go to /tmp
-$(SYNTH_NETLIST): $(sort $(wildcard rtl/*.v)) flow/lib/synth.tcl flow/joliet_cix/synth.tcl
+$(SYNTH_NETLIST): $(call stamps,$(sort $(wildcard rtl/*.v)) flow/lib/synth.tcl flow/joliet_cix/synth.tcl)
 	@mkdir -p $(SYNTH_DIR)
 	@start=$$(date +%s); \
 	env TMPDIR=/tmp SYNTH_NETLIST=$@ SYNTH_THREADS=$(SYNTH_THREADS) \
