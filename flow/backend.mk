@@ -8,15 +8,16 @@ FINAL_DIR    := $(FLOW_BUILD)/final
 VIEWS_DIR    := $(FLOW_BUILD)/views
 ECO_DIR      := $(FLOW_BUILD)/7_eco
 
-CTS_DB       := $(CTS_DIR)/4_1_cts.odb
+TREE_DB      := $(CTS_DIR)/4_1_cts.odb
+CTS_DB       := $(CTS_DIR)/4_2_test_hold.odb
 GROUTE_DB    := $(ROUTE_DIR)/5_1_global_route.odb
 FILL_DB      := $(ROUTE_DIR)/5_2_fill.odb
 ROUTED_DB    := $(ROUTE_DIR)/5_3_detail_route.odb
+EXTRACT_DIR  := $(FLOW_BUILD)/6_extract
+EXTRACT_DB   := $(EXTRACT_DIR)/$(FLOW_DESIGN).odb
+ECO_DB       := $(ECO_DIR)/7_1_eco.odb
 FINAL_DB     := $(FINAL_DIR)/$(FLOW_DESIGN).odb
 FINAL_GDS    := $(FINAL_DIR)/$(FLOW_DESIGN).gds
-ECO_DB       := $(ECO_DIR)/7_1_eco.odb
-ECO_FINAL_DB := $(ECO_DIR)/final/$(FLOW_DESIGN).odb
-ECO_GDS      := $(ECO_DIR)/final/$(FLOW_DESIGN).gds
 
 VIEW_CORNERS := slow typical fast
 VIEW_MODES   := func shift capture
@@ -31,17 +32,20 @@ POST_PLACE_INPUTS := $(TIMING_INPUTS) $(FLOW_LIB)/post_place.tcl flow/$(FLOW_DES
 cts:    $(CTS_DB)
 route:  $(ROUTED_DB)
 fill:   $(FILL_DB)
+eco:    $(ECO_DB)
 final:  $(FINAL_DB)
 gds:    $(FINAL_GDS)
 views:  $(VIEWS)
-eco:    $(ECO_GDS)
 
 # ------------------------------------------------------------------------------
 # Clock tree and routing
 # ------------------------------------------------------------------------------
 
-$(CTS_DB): $(call stamps,$(PLACED_DB) $(POST_PLACE_INPUTS) $(FLOW_LIB)/cts.tcl)
+$(TREE_DB): $(call stamps,$(PLACED_DB) $(POST_PLACE_INPUTS) $(FLOW_LIB)/cts.tcl $(FLOW_LIB)/clock_tree.tcl)
 	$(call run_stage,cts,$(PLACED_DB),$@)
+
+$(CTS_DB): $(call stamps,$(TREE_DB) $(POST_PLACE_INPUTS) constraints/$(FLOW_DESIGN)_shift.sdc $(FLOW_LIB)/test_hold.tcl)
+	$(call run_stage,test_hold,$(TREE_DB),$@)
 
 $(GROUTE_DB): $(call stamps,$(CTS_DB) $(POST_PLACE_INPUTS) $(FLOW_LIB)/global_route.tcl)
 	$(call run_stage,global_route,$(CTS_DB),$@)
@@ -53,11 +57,19 @@ $(ROUTED_DB): $(call stamps,$(FILL_DB) $(COMMON_INPUTS) $(FLOW_LIB)/detail_route
 	$(call run_stage,detail_route,$(FILL_DB),$@)
 
 # ------------------------------------------------------------------------------
-# Final database and stream-out
+# Extraction, ECO round and final database
 # ------------------------------------------------------------------------------
 
-$(FINAL_DB): $(call stamps,$(ROUTED_DB) $(POST_PLACE_INPUTS) $(FLOW_LIB)/finish.tcl)
+# The routed block is extracted, then one scripted ECO round repairs what
+# the extracted parasitics show, and the final database is extracted again
+$(EXTRACT_DB): $(call stamps,$(ROUTED_DB) $(POST_PLACE_INPUTS) $(FLOW_LIB)/finish.tcl)
 	$(call run_stage,finish,$(ROUTED_DB),$@)
+
+$(ECO_DB): $(call stamps,$(EXTRACT_DB) $(POST_PLACE_INPUTS) $(FLOW_LIB)/eco.tcl flow/$(FLOW_DESIGN)/eco.tcl)
+	$(call run_stage,eco,$(EXTRACT_DB),$@)
+
+$(FINAL_DB): $(call stamps,$(ECO_DB) $(POST_PLACE_INPUTS) $(FLOW_LIB)/finish.tcl)
+	$(call run_stage,finish,$(ECO_DB),$@)
 
 # Netlist and parasitics come with the final database
 $(FINAL_DIR)/$(FLOW_DESIGN).v $(FINAL_DIR)/$(FLOW_DESIGN).spef: $(FINAL_DB)
@@ -106,18 +118,11 @@ endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rule,$(corner),lib,func)))
 $(foreach mode,$(VIEW_MODES),$(eval $(call view_rule,$(mode),sdc,$(mode))))
 
-# ------------------------------------------------------------------------------
-# ECO round on the routed block
-# ------------------------------------------------------------------------------
-
-$(ECO_DB): $(call stamps,$(FINAL_DB) $(POST_PLACE_INPUTS) $(FLOW_LIB)/eco.tcl flow/$(FLOW_DESIGN)/eco.tcl)
-	$(call run_stage,eco,$(FINAL_DB),$@)
-
-$(ECO_FINAL_DB): $(call stamps,$(ECO_DB) $(POST_PLACE_INPUTS) $(FLOW_LIB)/finish.tcl)
-	$(call run_stage,finish,$(ECO_DB),$@)
-
-$(ECO_GDS): $(call stamps,$(ECO_FINAL_DB) $(FLOW_LIB)/stream_gds.py)
-	$(call stream_gds,$(ECO_FINAL_DB),$@)
+# The committed copies, which the sign-off command compares with a rebuild
+.PHONY: commit-views
+commit-views: $(VIEWS)
+	@mkdir -p views
+	cp $(VIEWS) views/
 
 # ------------------------------------------------------------------------------
 # Sign-off

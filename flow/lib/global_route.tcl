@@ -40,6 +40,22 @@ read_built_timing
 report_corner_slacks {slow fast} ${stage}_routed.rpt
 
 # ------------------------------------------------------------------------------
+# Clock trim
+# ------------------------------------------------------------------------------
+
+# The tree was trimmed on placement estimates. Routed clock wires run longer
+# where they detour, so the same trim runs again on the routed estimate, and
+# the incremental route below takes the resized cells.
+source flow/lib/clock_tree.tcl
+set root_gates {}
+foreach port $clock_ports {
+    dict set root_gates $port [clock_root $port]
+}
+report_tree_arrivals $root_gates ${stage}_arrivals_before.rpt
+trim_tree $root_gates $trim_tolerance $trim_ladders $trim_passes -global_routing
+report_tree_arrivals $root_gates ${stage}_arrivals.rpt
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
