@@ -1,5 +1,5 @@
 .. =============================================================================
-.. integration.rst    Joliet-CIX chip integration notes
+.. integration.rst    Joliet-CIX chip integration datasheet
 .. =============================================================================
 
 ============================
@@ -7,167 +7,539 @@ Joliet-CIX Integration Notes
 ============================
 
 Joliet-CIX is a hard block, built flat in ASAP7 and placed four times in the
-recorder, once per 400GbE port. Each instance sits between the capture front
-end on its west edge and the storage DMA on its east edge, with the fabric's
-AHB-Lite bus, the clocks, the resets and the test controller on its south
+recorder, once per 400GbE port. Each instance takes descriptors from the
+capture front end on its west edge, answers the storage writer on the same
+edge, and streams index pages to the storage DMA on its east edge. The AHB-Lite
+bus, the clocks, the resets and the test controller meet it on the south
 edge. Its function, ports and registers are given in the Joliet-CIX
 Specification and the Joliet-CIX Interface.
 
-
-1 Clocks
-========
-
-The block takes four asynchronous clocks, listed below. The fast clocks enter
-their own OCC at the tree root, so no buffer may be added between the block pin
-and the OCC.
-
-=========  ===============  ===========  ==============================================
-Clock      Source           Frequency    Note
-=========  ===============  ===========  ==============================================
-clk_core   core PLL         892.86 MHz   1.5 times the minimum-size packet rate
-clk_line   front-end MAC    781.25 MHz   400 Gb/s on 512 bits
-hclk       fabric           250 MHz      AHB-Lite
-tclk       test controller  100 MHz      scan shift, hclk capture, OCC control
-=========  ===============  ===========  ==============================================
-
-The insertion delay from clock pin to flop is at most 350 ps, OCC included,
-to match the front-end and DMA trees. The chip tree should therefore deliver
-clk_line to the front end and to the block pin with the same latency, and
-clk_core to the DMA and to the block pin likewise.
+The block is not signed off. Every measured figure below names its run. The
+figures marked R006 come from run R006 (flow at commit 2b00136) and its full
+sign-off run, and the run that signs the block off will replace them. Figures
+that rest on the typical-only SRAM views are estimates.
 
 
-2 Resets
-========
+1 Outline and Placement
+=======================
 
-2.1 Sources
+1.1 Outline
 -----------
 
-The resets are listed below. The minimum lengths are given in the Joliet-CIX
-Specification, section 5.3, and apply with all named clocks running.
+The outline was fixed at RTL freeze and does not change in later runs. Its
+sizes are listed below.
 
-==========  ===================  =====================================================
-Reset       Release              Also reset with it
-==========  ===================  =====================================================
-rst_core_n  asynchronous         the storage DMA of the same port
-rst_line_n  asynchronous         the front end and the storage writer of the port
-hresetn     synchronous to hclk  the AHB fabric, as AHB requires
-==========  ===================  =====================================================
+========================  ======================  ==========================
+Item                      Value                   Note
+========================  ======================  ==========================
+die                       239.166 x 150.390 um    35,968.2 um2, origin at
+                                                  the south-west corner
+core                      237.006 x 148.230 um    35,131.4 um2
+core margin               1.08 um                 on every side
+macros                    12                      10 fakeram_256x128,
+                                                  2 fakeregfile_64x64
+macro halo                1.08 um                 inside the core
+utilization (R006)        60.5%                   cells, taps and macros,
+                                                  with 45,302 placed cells
+========================  ======================  ==========================
 
-The DMA must be reset together with rst_core_n, because a core reset ends the
-open egress packet of each destination without TLAST. The storage writer must
-follow the writer rule for a core reset in the Joliet-CIX Interface, section
-6.4.
+The ten large macros stand in one band along the north edge and the two FIFO
+macros at the west end of the logic band. Every macro lies inside the core,
+so nothing of the block reaches beyond the die.
 
-2.2 Sequencing
+1.2 Layers
+----------
+
+Signals use M1 to M7. The power grid uses M1 and M2 rails, M5 and M6 straps
+and one narrow M4 supply strip per rail on each macro, with M8 and M9 for
+power only. The abstract obstructs M1 to M9 and the implant layers over the
+whole block from y = 0 to y = 149.864 um, so the chip routes nothing across
+the block below the Pad layer. V9 and the Pad layer are free above it.
+
+1.3 Abutment
+------------
+
+The pins sit on the west, east and south edges and reach at most 0.2 um into
+the block. On these three edges a neighbour must leave a channel wide enough
+for the chip wires to the pins (section 2.1). The north edge carries no pin,
+and the block holds no shape within 0.526 um of it, so a neighbour can abut
+there under its own spacing rules.
+
+
+2 Pins and Port Budgets
+=======================
+
+2.1 Pin Map
+-----------
+
+The pins are grouped by interface below, with the worst setup and hold slack
+of each group in func. The budgets count from the mean clock arrival at the
+port registers, with zero minimum delay. A positive slack means that the
+budget is met. The slacks were measured on the R006 database with its SPEF
+and the func constraints, one corner a session.
+
+==============================  ===  ====  =====  =======  ========  =======  =============  =============
+Ports                           Dir  Bits  Edge   Layer    Clock     Budget   SS (R006) ps   FF (R006) ps
+                                                                              setup / hold   setup / hold
+==============================  ===  ====  =====  =======  ========  =======  =============  =============
+desc_valid, desc_data           in   129   west   M4       clk_line  560 ps   +463 / +58     +578 / +12
+desc_ready                      out  1     west   M4       clk_line  580 ps   +500 / +119    +585 / +56
+resp_ready                      in   1     west   M4       clk_line  560 ps   +139 / +53     +407 / +16
+resp_valid, resp_data           out  49    west   M4       clk_line  640 ps   +338 / +127    +482 / +55
+m_axis_tready                   in   1     east   M6       clk_core  450 ps   +76 / +63      +300 / +7
+m_axis outputs                  out  292   east   M4, M6   clk_core  450 ps   +323 / +132    +488 / +50
+AHB inputs                      in   53    south  M7       hclk      2.0 ns   +825 / +30     +936 / +8
+AHB outputs                     out  34    south  M7       hclk      2.0 ns   +1708 / +108   +1801 / +48
+test_mode, scan_en, test_occ    in   5     south  M5       tclk      4.0 ns   +5975 / -74    +5989 / -48
+scan_in                         in   16    south  M7       tclk      4.0 ns   +5950 / -388   +5977 / -285
+scan_out                        out  16    south  M7       tclk      4.0 ns   +5826 / +263   +5915 / +140
+rst_core_n, rst_line_n          in   2     south  M5, M7   none      1.12 ns  +905 / none    +989 / none
+clk_core, clk_line, hclk, tclk  in   4     south  M5       own       none     none           none
+==============================  ===  ====  =====  =======  ========  =======  =============  =============
+
+The m_axis outputs are tvalid, tdata, tkeep, tlast and tdest. The AHB inputs
+are hsel, haddr, htrans, hwrite, hsize, hwdata, hready and hresetn, all on
+M7 but htrans[0], which stands on M5. The AHB outputs are hreadyout, hresp
+and hrdata. The resets carry a bound of one core period instead of a budget.
+
+The hold misses of the test inputs and scan_in in func are not real paths.
+scan_en is held low there, so no scan flop selects its SI pin, and the OCC
+programming inputs enter synchronizers. They fall under the open func hold
+item of R006.
+
+2.2 Drivers and Loads
+---------------------
+
+Every input is timed with a BUFx4_ASAP7_75t_R driver and every output with a
+4 fF load, except the egress outputs, which drive 10 fF for the channel to the
+DMA. From the next run each switching port will have its own buffer at the
+pin.
+
+
+3 Clocks
+========
+
+3.1 Clock Ports
+---------------
+
+The four clocks are asynchronous to each other. Each fast clock enters its
+own OCC at the root of its tree, and hclk enters a static mux that selects
+tclk in test mode.
+
+=========  ========  ===============  ===========  ===============================
+Clock      Period    Source           Tree root    Domain
+=========  ========  ===============  ===========  ===============================
+clk_core   1.12 ns   core PLL         u_occ_core   core logic, 10 RAM macros, FIFO
+                                                   read side
+clk_line   1.28 ns   front-end MAC    u_occ_line   ingress, FIFO write side,
+                                                   response output
+hclk       4.0 ns    fabric           u_hclk_mux   AHB-Lite slave, registers
+tclk       10 ns     test controller  both OCCs,   every chain in shift, the hclk
+                                      u_hclk_mux   domain in capture
+=========  ========  ===============  ===========  ===============================
+
+3.2 Insertion Delay and Skew
+----------------------------
+
+The insertion delay runs from the clock pin to the register and macro clock
+pins, with the OCC or the mux included. From the next run it also includes the
+port buffer that stands between the pin and the OCC. The chip tree should
+deliver clk_line to the front end and to the block pin with the same latency,
+and clk_core to the DMA and to the block pin likewise. The limits are 350 ps
+of insertion delay and 80 ps of skew in each domain.
+
+The table below gives the earliest and latest arrival of run R006 without OCV
+derates, from the project's clock report on the final database.
+
+=========  ======  ===================  ===================  ===================  =====================
+Clock      Sinks   SS (R006) ps         TT (R006) ps         FF (R006) ps         Skew SS / TT / FF
+=========  ======  ===================  ===================  ===================  =====================
+clk_core   7,361   255.9 to 457.6       215.0 to 393.2       190.1 to 362.0       201.7 / 178.3 / 171.9
+clk_line   241     192.2 to 218.4       150.8 to 170.1       127.9 to 145.5       26.2 / 19.2 / 17.7
+hclk       107     132.9 to 174.7       101.8 to 129.9       85.5 to 106.8        41.8 / 28.1 / 21.3
+=========  ======  ===================  ===================  ===================  =====================
+
+clk_core misses both limits in R006 and stands in the open items. Its macro
+clock pins arrive first and two register groups last, so the next run will
+rebalance this tree. The mean tclk arrival at the port registers in shift was
+305.1 ps at SS, 246.5 ps at TT and 217.5 ps at FF (R006 sign-off).
+
+The OCC control registers hang on the clock port nets ahead of the OCC in
+R006, so they are not counted above.
+
+
+4 Resets
+========
+
+4.1 Each Reset
 --------------
 
-At power-up the three resets are held asserted until the clocks run, and are
-released in any order. Software then writes SEGMENT_PAGES and SEED before it
-relies on their values. A core reset alone returns both registers and the
-configuration in use to their reset values. An hresetn alone returns the
-registers to their reset values while the core keeps the configuration in use,
-so software writes both again after it to keep the read-back values true. A
-write to SEED after an hresetn causes one table flush at the next segment end.
+Each domain has its own active-low reset. rst_core_n and rst_line_n are
+asserted asynchronously and released through synchronizers inside the block.
+hresetn must be released synchronously to hclk, as AHB requires. Each reset
+must be held for the minimum length below with every clock that it reaches
+running. The third column lists the ports of the block while the reset is
+asserted.
+
+==========  =====================  ========  =============================================
+Reset       Minimum length         Time      Ports while asserted
+==========  =====================  ========  =============================================
+rst_core_n  16 clk_core, 8         17.92 ns  desc_ready, resp_valid and m_axis_tvalid are
+            clk_line and 4 hclk              low. The AHB slave answers, with ERROR for
+            cycles                           counter reads and configuration writes while
+                                             CORE_RESET is set. An open egress packet ends
+                                             without TLAST.
+rst_line_n  16 clk_line and 16     20.48 ns  desc_ready and resp_valid are low. The egress
+            clk_core cycles                  and AHB ports run on.
+hresetn     4 hclk and 8           16.0 ns   hreadyout is high. The descriptor, response
+            clk_core cycles                  and egress ports run on.
+all three   each count above       20.48 ns  desc_ready, resp_valid and m_axis_tvalid are
+                                             low, and hreadyout is high.
+==========  =====================  ========  =============================================
+
+A handshake output (desc_ready, resp_valid, m_axis_tvalid) is low from the
+second rising edge of its own clock after its reset input falls, at the
+latest. After a core reset desc_ready rises only once the flow table has been
+cleared, 256 clk_core cycles after the release. The release order of the
+three resets is free.
+
+4.2 Power-Up
+------------
+
+All three resets are held asserted until the clocks run. The counts of
+section 4.1 start once each fast clock passes its OCC, a few cycles after it
+starts. Software then writes SEGMENT_PAGES and SEED before it relies on their
+values.
+
+4.3 Neighbours in Reset
+-----------------------
+
+The storage DMA must be reset together with rst_core_n, because a core reset
+ends the open packet of each destination without TLAST. The front end and the
+storage writer are reset with rst_line_n.
+
+The writer rule applies to every core reset. The writer drops every header
+that awaits a response when rst_core_n asserts, treats the descriptors
+accepted from then until desc_ready rises again as discarded, and ignores the
+responses taken in that time.
 
 
-3 Test Mode
-===========
-
-The block has 16 scan chains on scan_in[15:0] and scan_out[15:0], each in one
-clock domain. Shift runs on tclk with test_mode and scan_en high. At-speed
-capture pulses one fast domain per pattern through its OCC, selected by
-test_occ_core or test_occ_line, with one pulse or two (test_occ_double). The
-hclk domain captures on tclk. The tester must follow the protocol in the
-Joliet-CIX Specification, section 4.4. In test mode the reset synchronizers
-are bypassed, so the tester drives the resets directly through the reset pins.
-
-
-4 Pins and Budgets
-==================
-
-The pins stand on the edges given in the Joliet-CIX Specification, section
-6.3. Signals use M1 to M7, and M8 and M9 carry power only.
-
-The port budgets below are counted from the mean clock arrival at the port
-registers. Minimum delays are zero. Each input is timed with a
-BUFx4_ASAP7_75t_R driver.
-
-=================  ========  ===========  ============  ===========
-Ports              Clock     Input delay  Output delay  Output load
-=================  ========  ===========  ============  ===========
-desc_*             clk_line  560 ps       580 ps        4 fF
-resp_*             clk_line  560 ps       640 ps        4 fF
-m_axis_*           clk_core  450 ps       450 ps        10 fF
-h*                 hclk      2.0 ns       2.0 ns        4 fF
-scan_*, test_*     tclk      4.0 ns       4.0 ns        4 fF
-=================  ========  ===========  ============  ===========
-
-In shift mode all ports are timed on tclk with the 4.0 ns budget. The egress
-load of 10 fF stands for the channel between the block and the DMA.
-
-
-5 Hand-off Views
-================
-
-The Makefile builds the views below from a clean checkout.
-
-=============  ========================================================
-View           Content
-=============  ========================================================
-GDS            layout with the kit macros referenced by name
-LEF            abstract with pins, blockages and the M8 and M9 grid
-Liberty        timing model at SS (0.63 V, 100 C), TT (0.7 V, 25 C)
-               and FF (0.77 V, 0 C)
-netlist        routed netlist with scan chains stitched
-SPEF           parasitics at the slow, typical and fast extraction
-SDC            one file per mode (func, shift, capture)
-=============  ========================================================
-
-The constraints are constraints/joliet_cix_func.sdc,
-constraints/joliet_cix_shift.sdc and constraints/joliet_cix_capture.sdc. Each
-Liberty view is written in its own session for one corner, from an SDC
-without the clock port's driving cell, since that cell would otherwise be
-counted into each arc. Figures through the SRAM macros rest on their
-typical-only view and are estimates.
-
-
-6 Power
+5 Power
 =======
 
-The block has one supply, VDD, and one ground, VSS. Both are brought out on
-the M8 and M9 mesh, which the chip grid meets from above. The macros share
-VDD with the standard cells.
+5.1 Supply Pins
+---------------
 
-Static IR drop is held to 3% of the supply per rail inside the block,
-measured from its M8 and M9 pins with an ideal source at those pins. The chip
-grid's drop from the bumps to those pins adds to it, so the chip budget must
-cover the sum. The block's analysis uses 3 mW for each active 256x128 macro
-and 1 mW for each FIFO macro, 32 mW in all, which is 46 mA at 0.7 V, with the
-standard-cell power taken from the workload activity of the testbench.
+The block has one supply and one ground, shared by the standard cells and the
+macros. Both are pins on M9 only, as listed below. The chip grid meets them
+from the Pad layer through V9.
+
+=====  =====  ======  ======  =======  ============================
+Net    Layer  Straps  Width   Pitch    Extent
+=====  =====  ======  ======  =======  ============================
+VDD    M9     11      1.6 um  21.6 um  x = 5.48 to 223.08 um,
+                                       y = 1.071 to 149.319 um
+VSS    M9     11      1.6 um  21.6 um  x = 2.28 to 219.88 um,
+                                       y = 1.071 to 149.319 um
+=====  =====  ======  ======  =======  ============================
+
+5.2 Power
+---------
+
+The power below was computed by the sign-off run of R006 on the sustained
+workload of the testbench (func, TT, with the extracted parasitics). The
+macro figures are estimates, because the kit views of both macros carry
+typical timing and power only.
+
+==================================================  ============
+Part                                                Power (R006)
+==================================================  ============
+standard cells, clock tree included                 14.8 mW
+clock tree alone                                    6.5 mW
+macros by their kit Liberty views                   35.5 mW
+macro allowance, 10 x 3 mW and 2 x 1 mW             32.0 mW
+total                                               82.2 mW
+==================================================  ============
+
+The macro power is counted as the sum of the kit views' own figures and the
+specification's allowance, 67.5 mW in all. The flow's own analysis, at
+default activity and without the allowance, gives 38.5 mW.
+
+5.3 Static IR Drop
+------------------
+
+The static drop is measured inside the block from its M9 pins, with an ideal
+source at every pin shape. The drop of the chip grid from the bumps to those
+pins adds to it, so the chip budget must cover the sum. The limit is 3% of the
+supply on each rail.
+
+=====  ==========================  ==========================
+Rail   Sign-off, 82.2 mW (R006)    Flow analysis, 38.5 mW
+                                   (R006)
+=====  ==========================  ==========================
+VDD    2.54% (17.7 mV)             1.52% (9.6 mV)
+VSS    3.75% (26.3 mV)             2.96% (18.6 mV)
+=====  ==========================  ==========================
+
+The VSS figure misses the limit in R006 and stands in the open items. Its
+cause is not found yet.
 
 
-7 Sign-off Status
-=================
+6 Timing Model and Views
+========================
 
-The block is not signed off. Run R006 built the routed GDS and the hand-off
-views, and the full sign-off run on it passed 24 checks. Four failed: static
-drop on VSS (3.75% against 3%), setup and hold slack, clock slew and tree
-structure at the OCCs, and slew on a scan enable branch together with the
-missing port buffers. Each failing item is listed in signoff/pending. The
-own clock report finds clk_core over its skew and insertion limits (201.7 ps
-and 457.6 ps at SS). Timing through the RAMs rests on their typical-only
-views with a 10% derate and is an estimate.
+6.1 Views
+---------
+
+The views listed below are committed under views/ from the final database.
+The first line of each names its generator and its run, and the sign-off
+command compares each with the view that the flow has just built. Liberty
+figures may differ by 1% or 0.5 ps there, and the other views must be equal.
+
+======================  ==================================================
+File                    Content
+======================  ==================================================
+joliet_cix.lef          abstract: outline, 603 signal pins, VDD and VSS,
+                        obstructions on M1 to M9
+joliet_cix_slow.lib     timing model at SS, 0.63 V, 100 C
+joliet_cix_typical.lib  timing model at TT, 0.70 V, 25 C
+joliet_cix_fast.lib     timing model at FF, 0.77 V, 0 C
+joliet_cix_func.sdc     constraints of func
+joliet_cix_shift.sdc    constraints of shift
+joliet_cix_capture.sdc  constraints of capture
+======================  ==================================================
+
+The GDS, the routed netlist and the SPEF are built by make in the final
+folder of the build and are not committed. The GDS refers to the macros by
+name only, because the kit ships no layout of them.
+
+6.2 How the Model Is Written
+----------------------------
+
+Each Liberty file is written by write_timing_model in an OpenROAD session of
+its own, with one corner loaded. With several corners loaded, every model
+would get the slow corner's clock-to-output. The session reads the final
+database and its SPEF, then the func constraints as on the built tree, so
+that each budget counts from the mean clock arrival. The SDC's set_driving_cell
+commands are skipped while it is read, because write_timing_model would add
+the driver's delay (about 25 ps) to every arc, and the chip would count it a
+second time. Source latency is set to zero, so the model carries only the
+latency inside the block. write_timing_model gives the two supply pins as
+signal inputs, and the script turns them into pg_pin groups on the corner's
+voltage.
+
+The model holds the arcs below.
+
+===============================  ================================================
+Ports                            Arcs
+===============================  ================================================
+desc, resp, m_axis, AHB inputs   setup and hold to their clock
+outputs                          clock-to-output tables over the load
+clk_core, clk_line, hclk         minimum and maximum clock tree path
+rst_core_n, rst_line_n           setup to each domain's clock, from their bound
+scan_in, scan_en, test_occ       setup to the functional clocks
+test_mode, tclk, htrans[0]       none
+===============================  ================================================
+
+The maximum clock tree path at SS is 438.4 ps for clk_core, 192.8 ps for
+clk_line and 162.2 ps for hclk (R006, rising edge). The minimum clock tree
+path is 0.8 ps for clk_core and 11.3 ps for clk_line, because the OCC control
+registers sit on the clock port nets in R006. A chip tree must not be balanced
+to these minimum figures.
+
+6.3 What the Model Leaves Out
+-----------------------------
+
+The model describes func only. Shift and capture, and every tclk path, are
+timed on the block's netlist with their own SDC views. Paths through the
+macros rest on their typical-only views, which every corner reads under a 10%
+derate, so the figures of every corner are estimates there. The model holds
+no hold arc for the resets, scan_in, scan_en and the OCC programming inputs.
+The resets have none because their hold is cut. Paths that stay inside the
+block are not in the model, and the block's own sign-off covers them.
+
+6.4 Read-Back
+-------------
+
+Each view of run R006 was read back by the tools below, from the project's
+root. The SDC views were read on the routed netlist with the kit's SS Liberty
+files and the R006 SPEF, in a plain OpenSTA session that sources nothing of
+the flow.
+
+=======================  =========================================  ================================
+View                     Command                                    Result (R006)
+=======================  =========================================  ================================
+each Liberty file        sta: read_liberty FILE                     no warning, one cell, 615 pins
+                                                                    (603 bits in 12 buses and
+                                                                    scalars)
+each Liberty file        yosys -p "read_liberty -lib FILE"          no warning, the same 36 port
+                                                                    declarations as the netlist
+joliet_cix.lef           openroad: read_lef of the kit's            one macro, 239.166 x 150.39 um,
+                         technology LEF, then read_lef FILE         603 signal and 2 supply pins
+each SDC file            sta: read_liberty, read_verilog,           read without error, and the same
+                         link_design joliet_cix, read_spef,         check_setup warnings as the
+                         read_sdc FILE, check_setup                 constraint sources
+=======================  =========================================  ================================
+
+Each SDC view was then timed at SS, and its worst slack is compared below
+with the sign-off run of R006.
+
+=======  ===============  ===============  ===============  ===============
+Mode     Setup, view      Setup, sign-off  Hold, view       Hold, sign-off
+=======  ===============  ===============  ===============  ===============
+func     -34.6 ps         -34.6 ps         -388.3 ps        -388.3 ps
+capture  -34.6 ps         -34.6 ps         -65.4 ps         -65.4 ps
+shift    +4885.8 ps       +4846.2 ps       -77.0 ps         -101.1 ps
+=======  ===============  ===============  ===============  ===============
+
+The shift view counts every budget from rollover_reg/CLK, the reference pin
+that the flow session resolved for the mean tclk arrival, while the sign-off
+command resolves a pin of its own. Its port figures are therefore up to 40 ps more optimistic
+than the sign-off's in R006.
+
+Each SDC view states its units (ps and fF) on its second line and sources no
+other file. It names the block's internal pins as reference pins and for case
+analysis, so it applies only to the block's netlist. The reasons for its
+exceptions stand in the constraint sources.
 
 
-8 Outline
-=========
+7 Test
+======
 
-The outline was fixed at RTL freeze from the 56% starting utilization and the
-1.6:1 aspect at the frozen netlist.
+7.1 Modes
+---------
 
-==========  ======================  ============
-Boundary    Width x height (um)     Area (um2)
-==========  ======================  ============
-die         239.166 x 150.390       35,968.2
-core        237.006 x 148.230       35,131.4
-==========  ======================  ============
+The mode follows from test_mode and scan_en. In shift and capture the reset
+synchronizers are bypassed, so the reset pins drive the resets directly, and
+the tester holds every reset inactive while it pulses clocks.
+
+=======  =========  =======  ================================================
+Mode     test_mode  scan_en  Clocks at the registers
+=======  =========  =======  ================================================
+func     0          0        clk_core, clk_line and hclk
+shift    1          1        tclk on every register
+capture  1          0        clk_core or clk_line through its OCC, one
+                             domain per pattern, or tclk on the hclk domain
+=======  =========  =======  ================================================
+
+7.2 Scan Chains
+---------------
+
+The block has 16 chains, each in one clock domain, as listed below. Chain n
+runs from scan_in[n] to scan_out[n]. The OCC registers and the reset
+synchronizer flops are in no chain.
+
+=====  ========  ==============  ===========  ============
+Chain  Domain    Length (R006)   Input        Output
+=====  ========  ==============  ===========  ============
+0      clk_line  235             scan_in[0]   scan_out[0]
+1      clk_core  523             scan_in[1]   scan_out[1]
+2      clk_core  524             scan_in[2]   scan_out[2]
+3      clk_core  524             scan_in[3]   scan_out[3]
+4      clk_core  524             scan_in[4]   scan_out[4]
+5      clk_core  524             scan_in[5]   scan_out[5]
+6      hclk      105             scan_in[6]   scan_out[6]
+7      clk_core  524             scan_in[7]   scan_out[7]
+8      clk_core  524             scan_in[8]   scan_out[8]
+9      clk_core  524             scan_in[9]   scan_out[9]
+10     clk_core  524             scan_in[10]  scan_out[10]
+11     clk_core  524             scan_in[11]  scan_out[11]
+12     clk_core  524             scan_in[12]  scan_out[12]
+13     clk_core  524             scan_in[13]  scan_out[13]
+14     clk_core  524             scan_in[14]  scan_out[14]
+15     clk_core  524             scan_in[15]  scan_out[15]
+=====  ========  ==============  ===========  ============
+
+A full load or unload takes 524 tclk cycles in R006, 5.24 us at 10 ns.
+
+7.3 OCC Programming
+-------------------
+
+The test_occ inputs select the capture of a pattern. They are loaded during
+shift, synchronized inside each OCC, and must stay static from the start of
+the shift until the end of the capture that follows it.
+
+=============  =============  ===============  ===============================
+test_occ_core  test_occ_line  test_occ_double  Capture
+=============  =============  ===============  ===============================
+0              0              any              one tclk pulse on the hclk
+                                               domain, no fast pulse
+1              0              0                one clk_core pulse
+1              0              1                two clk_core pulses
+0              1              0                one clk_line pulse
+0              1              1                two clk_line pulses
+1              1              any              not allowed
+=============  =============  ===============  ===============================
+
+The OCC passes exactly the programmed pulses at full width and then holds its
+output low until scan_en rises. The other OCC passes nothing.
+
+7.4 Tester Sequence
+-------------------
+
+The tester drives each pattern as listed below. test_mode, scan_en and the
+test_occ inputs change only while tclk is low.
+
+====  ==============================================================
+Step  Action
+====  ==============================================================
+1     Raise test_mode with tclk low, and wait at least 20 ns before
+      the first tclk pulse, while the fast side of each OCC stops.
+2     Raise scan_en, set the test_occ inputs, and shift as many tclk
+      cycles as the longest chain has flops (524 in R006).
+3     For a fast capture, drop scan_en with tclk low and keep tclk
+      low. The pulses end within 8 cycles of the slower fast clock
+      (10.24 ns).
+4     For an hclk capture, keep both test_occ inputs low, drop
+      scan_en, and give one tclk pulse.
+5     After a fast capture, wait at least 20 ns (two tclk periods)
+      before scan_en rises or tclk pulses. Then continue at step 2.
+====  ==============================================================
+
+7.5 Test-Mode Timing
+--------------------
+
+Run R006 misses the test-mode items below at sign-off. Each stands in the open
+items, and the next run addresses it.
+
+==========================  ==========  ===========================================
+Item                        Slack       Paths
+==========================  ==========  ===========================================
+hold, shift, SS             -101 ps     scan_in to the first flop of each chain
+removal, shift, SS          -40 ps      rst_core_n and rst_line_n to the reset
+                                        synchronizers, which test_mode bypasses
+output hold, shift, FF      -58 ps      hrdata and scan_out, 86 ports
+hold, capture, SS           -65 ps      scan_in[0] to resp_data[6]_reg/SI
+setup, capture, SS          -34.6 ps    the 18 func paths into the bank 0 macro
+==========================  ==========  ===========================================
+
+
+8 Verification Status
+=====================
+
+The checks below were run on R006, or were not run. The full sign-off run
+ended in SIGNOFF OPEN, with ir, slack, clocks and electrical open.
+
+==============================  ===============  =====================================================
+Check                           Run              Result and limits of the check (R006)
+==============================  ===============  =====================================================
+DRC                             sampled          Clean on the 77 of 384 windows that the sign-off
+                                                 command drew. 48,393 markers of 17 rules that stock
+                                                 blocks break too are not judged. The rest of the die
+                                                 is unchecked.
+LVS                             connectivity     Pass. The kit has no LVS deck, so the GDS metal was
+                                                 traced to the cell pins and no device was extracted.
+                                                 The macros are black boxes.
+antenna                         not run          The kit has no antenna rules.
+setup and hold                  yes              Setup -34.6 ps at SS, hold misses on scan_in, as in
+                                                 sections 2.1 and 7.5. Paths through the macros are
+                                                 estimates.
+power and IR drop               yes              Estimates, since the macro power rests on the kit
+                                                 views and the allowance.
+view read-back                  yes              Section 6.4.
+committed views against built   yes              Fail on all seven views. The views in the R006 build
+                                                 predate the first line and the supply pins of the
+                                                 generator, and the next build replaces them.
+chip timing with the model      not run          No top has read the model against a flat netlist of
+                                                 the four instances.
+==============================  ===============  =====================================================

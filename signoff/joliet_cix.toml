@@ -137,6 +137,38 @@ modes  = ["shift", "capture"]
 reason = "reset synchronizers bypassed in test mode; resets are static during shift and capture"
 
 # ------------------------------------------------------------------------------
+# Hand-off views, committed from the final database
+# ------------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/joliet_cix.lef"
+built     = "build/joliet_cix/views/joliet_cix.lef"
+
+[[rebuilt]]
+committed = "views/joliet_cix_slow.lib"
+built     = "build/joliet_cix/views/joliet_cix_slow.lib"
+
+[[rebuilt]]
+committed = "views/joliet_cix_typical.lib"
+built     = "build/joliet_cix/views/joliet_cix_typical.lib"
+
+[[rebuilt]]
+committed = "views/joliet_cix_fast.lib"
+built     = "build/joliet_cix/views/joliet_cix_fast.lib"
+
+[[rebuilt]]
+committed = "views/joliet_cix_func.sdc"
+built     = "build/joliet_cix/views/joliet_cix_func.sdc"
+
+[[rebuilt]]
+committed = "views/joliet_cix_shift.sdc"
+built     = "build/joliet_cix/views/joliet_cix_shift.sdc"
+
+[[rebuilt]]
+committed = "views/joliet_cix_capture.sdc"
+built     = "build/joliet_cix/views/joliet_cix_capture.sdc"
+
+# ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
 
