@@ -30,7 +30,7 @@ foreach port [lsort -unique $tie_ports] {
 
 # Every port that switches meets one buffer. buffer_ports skips the clocks,
 # which the tree stage buffers, and the inputs under case analysis, which
-# get theirs here.
+# get theirs here. An input that nothing reads (htrans[0]) gets none.
 buffer_ports -inputs -outputs -max_utilization $max_utilization
 set case_port_buffer BUFx4f_ASAP7_75t_R
 set clock_port_names [concat $scan_clock_ports $scan_test_clock]
@@ -43,6 +43,9 @@ foreach bterm [$block getBTerms] {
         continue
     }
     set iterms [$net getITerms]
+    if {[llength $iterms] == 0} {
+        continue
+    }
     if {[llength $iterms] == 1 && [is_buffer [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
         continue
     }
