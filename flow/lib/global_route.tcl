@@ -47,13 +47,51 @@ report_corner_slacks {slow fast} ${stage}_routed.rpt
 # where they detour, so the same trim runs again on the routed estimate, and
 # the incremental route below takes the resized cells.
 source flow/lib/clock_tree.tcl
+# The earliest and latest leaf drivers of each domain, with their place and
+# the trunk above them, for the stage log
+proc report_leaf_extremes {root_gates count} {
+    sta::worst_slack -max
+    dict for {port gate} $root_gates {
+        set rows {}
+        foreach leaf [domain_leaves $gate] {
+            set leaf_mean [mean [sink_latencies [subtree_sinks $leaf] $port]]
+            lappend rows [list $leaf_mean $leaf]
+        }
+        set rows [lsort -real -index 0 $rows]
+        foreach row [concat [lrange $rows 0 [expr {$count - 1}]] [lrange $rows end-[expr {$count - 1}] end]] {
+            lassign $row leaf_mean leaf
+            lassign [$leaf getLocation] x y
+            set chain {}
+            set cell $leaf
+            while {1} {
+                set driver NULL
+                foreach iterm [[[cell_input $cell] getNet] getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        set driver [$iterm getInst]
+                    }
+                }
+                if {$driver eq "NULL" || $driver eq $gate} {
+                    break
+                }
+                lappend chain [[$driver getMaster] getName]
+                set cell $driver
+            }
+            puts [format "Leaf %-9s %6.1f ps  %-36s %-22s at %6.1f %6.1f  above: %s" $port $leaf_mean [$leaf getName] \
+                [[$leaf getMaster] getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $chain]
+        }
+    }
+}
+
 set root_gates {}
 foreach port $clock_ports {
     dict set root_gates $port [clock_root $port]
 }
 report_tree_arrivals $root_gates ${stage}_arrivals_before.rpt
+report_leaf_extremes $root_gates 12
 trim_tree $root_gates $trim_tolerance $trim_ladders $trim_passes -global_routing
+estimate_parasitics -global_routing
 report_tree_arrivals $root_gates ${stage}_arrivals.rpt
+report_leaf_extremes $root_gates 12
 
 # ------------------------------------------------------------------------------
 # Repair
