@@ -14,16 +14,16 @@ empty until a run reaches the stage that measures them. Area is the core area
 with the standard-cell area in brackets. The sign-off figures of a run stand
 in its record.
 
-=====  =======  ==============  ======  =====  =====  ========  ===  ==================  =========================
-Run    Commit   Stage reached   WNS     TNS    Hold   Overflow  DRC  Area (um2)          Record
-=====  =======  ==============  ======  =====  =====  ========  ===  ==================  =========================
-R001   219a4ed  synthesis       +292.6  0      --     --        --   -- (4,005.8)        r001_trial_synthesis.rst
-R002   d9b5761  placement       +138.6  0      --     --        --   35,131.4 (5,414.6)  r002_first_placement.rst
-R003   f5b38ee  placement       +124.1  0      --     --        --   35,131.4 (5,375.5)  r003_scan_enable.rst
-R004   1674b7e  global route    +3.4    0      -48.5  0         --   35,131.4 (--)       r004_first_clock_tree.rst
-R005   fa2e87d  global route    +43.3   0      -5.7   0         --   35,131.4 (--)       r005_pins_off_track.rst
-R006   2b00136  sign-off        -34.6   -273   -1.6   0         0    35,131.4 (6,565.3)  r006_first_signoff.rst
-=====  =======  ==============  ======  =====  =====  ========  ===  ==================  =========================
+=====  =======  ==============  ======  =====  =====  ========  ===  =========  ==================  =========================
+Run    Commit   Stage reached   WNS     TNS    Hold   Overflow  DRC  Hold bufs  Area (um2)          Record
+=====  =======  ==============  ======  =====  =====  ========  ===  =========  ==================  =========================
+R001   219a4ed  synthesis       +292.6  0      --     --        --   --         -- (4,005.8)        r001_trial_synthesis.rst
+R002   d9b5761  placement       +138.6  0      --     --        --   --         35,131.4 (5,414.6)  r002_first_placement.rst
+R003   f5b38ee  placement       +124.1  0      --     --        --   --         35,131.4 (5,375.5)  r003_scan_enable.rst
+R004   1674b7e  global route    +3.4    0      -48.5  0         --   --         35,131.4 (--)       r004_first_clock_tree.rst
+R005   fa2e87d  global route    +43.3   0      -5.7   0         --   --         35,131.4 (--)       r005_pins_off_track.rst
+R006   2b00136  sign-off        -34.6   -273   -1.6   0         0    8,868      35,131.4 (6,565.3)  r006_first_signoff.rst
+=====  =======  ==============  ======  =====  =====  ========  ===  =========  ==================  =========================
 
 RTL Freeze
 ----------

@@ -40,12 +40,13 @@ read_built_timing
 report_corner_slacks {slow fast} ${stage}_routed.rpt
 
 # ------------------------------------------------------------------------------
-# Clock trim
+# Clock arrivals
 # ------------------------------------------------------------------------------
 
-# The tree was trimmed on placement estimates. Routed clock wires run longer
-# where they detour, so the same trim runs again on the routed estimate, and
-# the incremental route below takes the resized cells.
+# The tree was trimmed on placement estimates. Its arrivals on the routed
+# estimate go to the stage report. A trim here stopped repair_design with
+# EST-0104 (inconsistent parasitics state) after cells had been resized on
+# global-route parasitics, and moved the extremes by under 3 ps.
 source flow/lib/clock_tree.tcl
 # The earliest and latest leaf drivers of each domain, with their place and
 # the trunk above them, for the stage log
@@ -86,10 +87,6 @@ set root_gates {}
 foreach port $clock_ports {
     dict set root_gates $port [clock_root $port]
 }
-report_tree_arrivals $root_gates ${stage}_arrivals_before.rpt
-report_leaf_extremes $root_gates 12
-trim_tree $root_gates $trim_tolerance $trim_ladders $trim_passes -global_routing
-estimate_parasitics -global_routing
 report_tree_arrivals $root_gates ${stage}_arrivals.rpt
 report_leaf_extremes $root_gates 12
 
