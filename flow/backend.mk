@@ -140,6 +140,9 @@ signoff: $(FINAL_GDS) $(VIEWS) $(FINAL_DIR)/$(FLOW_DESIGN).v
 	openroad -no_init -no_splash -exit scripts/clock_report.tcl || status=1; \
 	openroad -no_init -no_splash -exit scripts/slvt_share.tcl || status=1; \
 	openroad -no_init -no_splash -exit scripts/c_loop_report.tcl || status=1; \
+	openroad -no_init -no_splash -exit scripts/hold_buffer_report.tcl || status=1; \
+	openroad -no_init -no_splash -exit scripts/cell_report.tcl || status=1; \
+	openroad -no_init -no_splash -exit scripts/clock_picture.tcl || status=1; \
 	$(PYTHON_EXE) scripts/ir_report.py --flow-log $(FINAL_DIR)/$(FLOW_DESIGN).log \
 	    --signoff $(SIGNOFF_OUT)/report.json || status=1; \
 	SCAN_DB=$(FINAL_DB) SCAN_REPORT=$(CHECKS_CHAINS) \
