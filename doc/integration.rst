@@ -122,9 +122,11 @@ pin.
 3.1 Clock Ports
 ---------------
 
-The four clocks are asynchronous to each other. Each fast clock enters its
-own OCC at the root of its tree, and hclk enters a static mux that selects
-tclk in test mode.
+The four clocks are asynchronous to each other. Each clock pin drives a port
+buffer at the pin. Behind it, each fast clock enters its own OCC, whose
+output gate roots the domain's tree, and hclk enters a static mux that
+selects tclk in test mode. tclk reaches the registers through the OCCs and
+the mux.
 
 =========  ========  ===============  ===========  ===============================
 Clock      Period    Source           Tree root    Domain
@@ -142,11 +144,10 @@ tclk       10 ns     test controller  both OCCs,   every chain in shift, the hcl
 ----------------------------
 
 The insertion delay runs from the clock pin to the register and macro clock
-pins, with the OCC or the mux included. From the next run it also includes the
-port buffer that stands between the pin and the OCC. The chip tree should
-deliver clk_line to the front end and to the block pin with the same latency,
-and clk_core to the DMA and to the block pin likewise. The limits are 350 ps
-of insertion delay and 80 ps of skew in each domain.
+pins, with the port buffer and the OCC or the mux included. The chip tree
+should deliver clk_line to the front end and to the block pin with the same
+latency, and clk_core to the DMA and to the block pin likewise. The limits
+are 350 ps of insertion delay and 80 ps of skew in each domain.
 
 The table below gives the earliest and latest arrival of run R006 without OCV
 derates, from the project's clock report on the final database.
@@ -160,12 +161,15 @@ hclk       107     132.9 to 174.7       101.8 to 129.9       85.5 to 106.8      
 =========  ======  ===================  ===================  ===================  =====================
 
 clk_core misses both limits in R006 and stands in the open items. Its macro
-clock pins arrive first and two register groups last, so the next run will
-rebalance this tree. The mean tclk arrival at the port registers in shift was
-305.1 ps at SS, 246.5 ps at TT and 217.5 ps at FF (R006 sign-off).
+clock pins arrive first and two register groups last. Run R007 builds a new
+tree in every domain, with the port buffer and control buffer that R006
+lacked, and its routed figures will replace the R006 rows. The mean tclk
+arrival at the port registers in shift was 305.1 ps at SS, 246.5 ps at TT
+and 217.5 ps at FF (R006 sign-off).
 
-The OCC control registers hang on the clock port nets ahead of the OCC in
-R006, so they are not counted above.
+The OCC control registers are clocked ahead of the OCC, on a buffer of their
+own that the port buffer drives, so that neither the pin nor the tree root
+carries them. They are not counted above.
 
 
 4 Resets

@@ -605,11 +605,72 @@ strip per rail, so M5 straps cross the macros at about 2 um pitch.
 6.4 Clock Trees
 ---------------
 
-Each fast clock tree starts at its OCC, which is placed at the root with no
-buffer between the clock port and the OCC, because the OCC counts in the
-insertion budget. The hclk tree starts at u_hclk_mux. The budget is 350 ps of
-insertion delay from pin to flop with the OCC included, to match the front-end
-and DMA trees, and 80 ps of skew within each domain.
+Each clock pin drives a port buffer placed at the pin. Behind it stands the
+gate that roots the domain's tree: the OCC output gate for clk_core and
+clk_line, and u_hclk_mux for hclk. tclk has a port buffer of its own and
+reaches the registers through the same gates. A strong root buffer is placed
+next to the root gate and drives the trunk. The budget is 350 ps of insertion
+delay from pin to flop with the port buffer and the OCC included, to match the
+front-end and DMA trees, and 80 ps of skew within each domain.
+
+The OCC control registers run on the PLL clock ahead of the OCC gate. They
+hang on a buffer of their own that the port buffer drives, so that neither
+the pin nor the root gate carries their load, and they are not sinks of the
+domain's tree.
+
+Every register lies at the same depth below the root buffer, whether or not
+a clock gate stands in its path. Each clock gate is cloned once per cluster
+of its registers, so that gated and free registers see the same number of
+stages. A cluster holds at most 16 registers within 20 um on either axis, and it is
+formed by halving the register set at its median until both bounds hold.
+Registers behind no clock gate are clustered the same way, and each cluster
+gets a leaf buffer at its centre. The two macro clock pins of a channel share
+a leaf buffer at the top of the channel. The macro leaves stand at the far end
+of their channels, so they get a trunk of their own, one level shorter than
+the register trunk, which joins at the root buffer.
+
+The trunk is built from the leaves up. Each level groups the cells below into
+clusters of at most 8 and places a buffer at the centre of the inputs that it
+drives, until at most 8 cells remain for the root buffer. A trunk buffer with
+a single load is moved halfway between its driver and that load. The stages
+from pin to register are listed below, with the SLVT cells that the tree is
+built from before the trim.
+
+==============  ===========================  ========================  =================================
+Stage           Cell                         Placed                    Drives
+==============  ===========================  ========================  =================================
+port buffer     BUFx12f                      at the clock pin          root gate, control buffer
+control buffer  BUFx4f                       centre of its registers   OCC control registers
+root gate       OCC output gate, u_hclk_mux  in its OCC or mux         root buffer
+root buffer     BUFx24                       next to the root gate     top cells of both trunks
+trunk           BUFx12                       centre of its loads       at most 8 trunk or leaf cells
+register leaf   ICGx4 clone or BUFx8         centre of its cluster     at most 16 registers within 20 um
+macro leaf      BUFx16f                      top of the macro channel  the two macro clock pins
+==============  ===========================  ========================  =================================
+
+The tree is then trimmed by sizing on placement parasitics, level by level
+from the root down. A trunk or leaf cell whose sinks arrive on average more
+than 8 ps after the domain's median takes the next stronger size of its kind,
+and one that arrives as much earlier the next weaker. Above the leaf level the
+band is half as wide again. Sizing cannot slow a whole branch next to the root
+enough, so each branch of the top two trunk levels whose sinks arrive more
+than 18 ps before the median after the first trim takes one delay buffer at
+its input. The sizing trim then runs again.
+
+The earliest and latest arrivals at the register and macro clock pins in run
+R007, before detailed routing, are listed below. They are estimates at SS
+with the 5% OCV derate, first at the tree stage on placement parasitics and
+then after global routing on its parasitics. The routed and extracted
+figures of R007 stand in its run record.
+
+=========  ===================  =========  ===================  =========
+Clock      Tree stage (R007)    Skew       Global route (R007)  Skew
+           estimate, ps         ps         estimate, ps         ps
+=========  ===================  =========  ===================  =========
+clk_core   273.0 to 317.1       44.1       277.5 to 340.9       63.3
+clk_line   181.5 to 223.6       42.1       192.3 to 235.6       43.3
+hclk       146.3 to 203.1       56.8       152.6 to 207.3       54.7
+=========  ===================  =========  ===================  =========
 
 
 7 Sizes and Margins

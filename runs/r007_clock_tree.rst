@@ -1,0 +1,109 @@
+.. =============================================================================
+.. r007_clock_tree.rst    Clock trees of one depth, shift hold and grid fix
+.. =============================================================================
+
+R007 Clock Trees, Shift Hold and Grid
+=====================================
+
+R007 reruns the frozen RTL from the floorplan with a new clock stage, port
+buffers, a hold repair pass in shift mode, the grid fix below and one ECO
+round on the extracted block. It answers the four classes that R006 left
+open (ir, slack, clocks, electrical).
+
+Clock tree
+----------
+
+Cause
+~~~~~
+
+The R006 tree was built by the stock tree builder, one tree per clock gate
+output, and its branches were then balanced by buffers in series, sized on
+placement estimates. The R006 final database was timed twice, once on
+placement estimates and once on its SPEF (SS, no derate). The estimate put
+the clk_core sinks between 275 and 325 ps, while extraction spread them from
+256 to 458 ps:
+
+::
+
+   sinks               estimate (ps)   SPEF (ps)   difference
+   mean of 7,806           300.9         322.6        +21.7
+   leaf_first_key[*]       ~307          442-458     +137 to +150
+   first_entry[84..127]    ~306          ~400         +94
+   bank0, bank1 macros     311-324       256-265      -55 to -59
+
+The late groups hang on leaf nets of up to 70 um span (routed to some 300 um
+on M2 to M7, 58.8 fF and 314 ps slew on ``leaf_first_key``) behind clock
+gates whose registers spread over up to 125 um. The macro taps were one
+buffer at the nearest trunk pin, up to 97 um from the macro clock pin at the
+north end of its channel, which drives 25 fF.
+
+Fix
+~~~
+
+``flow/lib/clock_tree.tcl`` builds each domain's tree so that every sink
+lies at the same depth below a strong root buffer next to the OCC gate:
+
+* every clock gate is cloned once per cluster of at most 16 of its
+  registers within 20 um (752 leaves on clk_core, from 77 gates and 726
+  free registers), and free registers get a leaf buffer per cluster;
+* the two macro clock pins of a channel share a leaf buffer at the top of
+  the channel, and the macro leaves get a trunk of their own, one level
+  shorter, which joins at the root;
+* the trunk is built level by level from the leaves, each buffer at the
+  centre of the inputs it drives, a buffer with a single load halfway
+  between its driver and that load;
+* each clock port drives a port buffer, and the OCC control registers hang
+  on a buffer of their own behind it;
+* the tree is trimmed by sizing, level by level against the domain median,
+  and a branch next to the root that arrives over 18 ps early takes one
+  delay buffer; the trim runs again on global-route parasitics.
+
+The tree stage on the R007 placement reads, on placement estimates at SS
+with the SDC's derates:
+
+::
+
+   domain      sinks   min (ps)  mean (ps)   max (ps)  skew (ps)
+   clk_core     7361      273.0      299.2      317.1       44.1
+   clk_line      241      181.5      218.8      223.6       42.1
+   hclk          107      146.3      159.7      203.1       56.8
+
+Hold buffers
+------------
+
+``scripts/hold_buffer_report.tcl`` counts the hold buffers by what their
+chain drives. The tree stage of R007 inserted 2,108 (R006: 6,165), and the
+shift-mode pass 1,193 more:
+
+============  ==========  ============  ===============
+Class         R006 final  R007 tree     R007 shift pass
+============  ==========  ============  ===============
+scan stitch   6,137       694           1,331
+macro input   414         239           241
+port          598         349           406
+reset         0           0             1
+functional    2,647       868           1,814
+total         8,868       2,108         3,301
+============  ==========  ============  ===============
+
+The macros ask for 50 ps of hold at every corner (typical view, taken with
+the 10% derate), and a register's clock to output at FF is shorter than
+that, so every macro input that a register drives over a short path needs
+delay. That part, one chain per such pin (239 of the macro input pins at
+the tree stage), is unavoidable while the macro clock stands in the
+register window.
+
+Static IR drop
+--------------
+
+The two nets have the same M9 block pins (11 each), strap counts and via
+counts from M5 up. The difference lies below the macros: the macros stand on
+the 2.16 um grid with a four-row halo, so the rail on the lower halo edge of
+every macro is VSS, and pdngen ended the core M5 straps one rail short of
+it. Two VSS rails (y 63.72 under the macro band, 9 via stacks against 44 on
+every other full rail, and y 18.36 under the FIFO) then fed their rows over
+up to 43 um of M1 and M2 rail. The R006 sign-off VSS map rises along the y
+63.72 rail from 3.5 mV to its worst of 26.3 mV at x 183.4. The macro grid now
+keeps half a halo below each macro. On the R006 database rebuilt with the
+new grid, the flow's analysis reads VSS 1.59% (from 2.96%), VDD 1.52%
+(unchanged).
