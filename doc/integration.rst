@@ -112,8 +112,8 @@ item of R006.
 
 Every input is timed with a BUFx4_ASAP7_75t_R driver and every output with a
 4 fF load, except the egress outputs, which drive 10 fF for the channel to the
-DMA. From the next run each switching port will have its own buffer at the
-pin.
+DMA. From run R007 each switching port meets one buffer next to its pin,
+so the chip sees the same input load on every port of a kind.
 
 
 3 Clocks
@@ -504,7 +504,8 @@ Step  Action
 --------------------
 
 Run R006 misses the test-mode items below at sign-off. Each stands in the open
-items, and the next run addresses it.
+items. R007 repairs hold in shift mode as a stage of its own and cuts the
+hold of scan_in outside shift, where scan_en is held low.
 
 ==========================  ==========  ===========================================
 Item                        Slack       Paths
