@@ -68,23 +68,59 @@ with the SDC's derates:
    clk_line      241      181.5      218.8      223.6       42.1
    hclk          107      146.3      159.7      203.1       56.8
 
+On global-route parasitics (same report) the tree reads as below. The east
+end of the logic band and the registers beside the macro band (x 187 to
+218 um) arrive last, behind gate clones already at the strongest size, and
+the cells next to the root (x 10 to 70 um) first. A second trim on these
+parasitics stopped the next repair step with EST-0104 and moved the
+extremes by under 3 ps, so the flow only reports them.
+
+::
+
+   domain      sinks   min (ps)  mean (ps)   max (ps)  skew (ps)
+   clk_core     7361      277.5      306.1      340.9       63.3
+   clk_line      241      192.3      230.3      235.6       43.3
+   hclk          107      152.6      166.9      207.3       54.7
+
+Stages
+------
+
+Each stage ran at 8 threads. Global routing ended without overflow (M2 to M6
+at 21 to 32% use, M7 at 6%).
+
+=====================  ========  =================================================
+Stage                  Time      Result
+=====================  ========  =================================================
+floorplan, scan swap   1.8 min   die 239.166 x 150.390 um
+placement and repair   9.0 min   597 port buffers (205 in, 392 out) and test_mode
+clock tree and repair  10.6 min  SS setup +75.2 ps, hold +34.0 / +7.9 ps (SS/FF)
+shift hold pass        1.2 min   shift hold -64.5 ps to +24.4 ps, 1,193 buffers
+global route, repair   18.7 min  SS setup +58.5 ps, hold +35.5 / +10.1 ps
+=====================  ========  =================================================
+
 Hold buffers
 ------------
 
 ``scripts/hold_buffer_report.tcl`` counts the hold buffers by what their
 chain drives. The tree stage of R007 inserted 2,108 (R006: 6,165), and the
-shift-mode pass 1,193 more:
+shift-mode pass 1,193 more, and global routing 237:
 
-============  ==========  ============  ===============
-Class         R006 final  R007 tree     R007 shift pass
-============  ==========  ============  ===============
-scan stitch   6,137       694           1,331
-macro input   414         239           241
-port          598         349           406
-reset         0           0             1
-functional    2,647       868           1,814
-total         8,868       2,108         3,301
-============  ==========  ============  ===============
+============  ==========  ============  ===============  ============
+Class         R006 final  R007 tree     R007 shift pass  R007 routed
+============  ==========  ============  ===============  ============
+scan stitch   6,137       694           1,331            1,544
+macro input   414         239           241              241
+port          598         349           406              407
+reset         0           0             1                1
+functional    2,647       868           1,814            1,838
+total         8,868       2,108         3,301            3,538
+============  ==========  ============  ===============  ============
+
+In shift every register runs on tclk, so the functional paths between
+domains become paths of one clock between trees of different insertion
+(hclk about 140 ps earlier than clk_core), and their D pins are checked
+for hold even though scan_en selects SI. The shift pass adds 946
+functional-class buffers for them.
 
 The macros ask for 50 ps of hold at every corner (typical view, taken with
 the 10% derate), and a register's clock to output at FF is shorter than
