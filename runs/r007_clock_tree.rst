@@ -5,7 +5,7 @@
 R007 Clock Trees, Shift Hold and Grid
 =====================================
 
-R007 reruns the frozen RTL from the floorplan with a new clock stage, port
+R007 (flow at commit 74dc4de, 8 threads) reruns the frozen RTL from the floorplan with a new clock stage, port
 buffers, a hold repair pass in shift mode, the grid fix below and one ECO
 round on the extracted block. It answers the four classes that R006 left
 open (ir, slack, clocks, electrical).
@@ -92,10 +92,14 @@ at 21 to 32% use, M7 at 6%).
 Stage                  Time      Result
 =====================  ========  =================================================
 floorplan, scan swap   1.8 min   die 239.166 x 150.390 um
-placement and repair   9.0 min   597 port buffers (205 in, 392 out) and test_mode
+placement and repair   9.4 min   597 port buffers (205 in, 392 out) and test_mode
 clock tree and repair  10.6 min  SS setup +75.2 ps, hold +34.0 / +7.9 ps (SS/FF)
 shift hold pass        1.2 min   shift hold -64.5 ps to +24.4 ps, 1,193 buffers
 global route, repair   18.7 min  SS setup +58.5 ps, hold +35.5 / +10.1 ps
+fill                   0.4 min
+detailed route         51.5 min  0 router violations, 0 antenna violations
+extraction, timing     5.2 min   SS setup +6.2 ps, hold +25.9 / +14.0 / +1.2 ps
+ECO round              failed    DRT-1231, see below
 =====================  ========  =================================================
 
 Hold buffers
@@ -143,3 +147,62 @@ up to 43 um of M1 and M2 rail. The R006 sign-off VSS map rises along the y
 keeps half a halo below each macro. On the R006 database rebuilt with the
 new grid, the flow's analysis reads VSS 1.59% (from 2.96%), VDD 1.52%
 (unchanged).
+
+Routed result
+-------------
+
+The extracted routed database (``build/joliet_cix/6_extract``, before the
+ECO round) reads, in the flow's own timing (SS, TT, FF):
+
+::
+
+   corner       setup (ps)     TNS (ps)    hold (ps)
+   slow                6.2          0.0         25.9
+   typical           229.3          0.0         14.0
+   fast              304.4          0.0          1.2
+
+The own scripts on the same database:
+
+=======================  =======  ====================================================
+Script                   Result   Figure
+=======================  =======  ====================================================
+clock_report.tcl         pass     clk_core 263.2 to 327.9 ps at SS (skew 64.7), 61.3
+                                  at TT, 59.6 at FF; clk_line skew 41.7, hclk 50.5
+c_loop_report.tcl        pass     +64.3 ps at SS
+slvt_share.tcl           pass     2.7% (1,074 of 39,456 cells)
+hold_buffer_report.tcl   pass     3,538 hold buffers (R006: 8,868)
+cell_report.tcl          pass     34,414 logic, 906 clock, 3,538 hold, 598 port cells
+flow IR analysis         pass     VDD 1.49%, VSS 1.57% (R006: 1.52%, 2.96%)
+=======================  =======  ====================================================
+
+The clk_core arrivals at SS on the SPEF, from ``scripts/clock_picture.tcl``
+(median 287.9 ps, 10 ps bins around it):
+
+::
+
+   < 273           108
+   273 - 283      1507
+   283 - 293      3724
+   293 - 303      1043
+   >= 303          979
+
+.. image:: r007_clock.png
+   :width: 640
+
+Against R006 the clk_core skew fell from 201.7 to 64.7 ps and the insertion
+delay from 457.6 to 327.9 ps, both inside the specification's 80 and 350 ps.
+The hold buffers fell from 8,868 to 3,538, and the cell count from 45,302
+to 39,456, of which 34,414 are logic.
+
+What failed and what was not run
+--------------------------------
+
+* The ECO round stopped ten seconds into its detailed routing with
+  DRT-1231 (``u_egress_packer.u_eviction_queue.even_record[0][13]_reg/D``
+  has no access point), on a net that the round did not touch. The next
+  round destroys the wires of such nets too and routes again.
+* The sign-off command was not run on R007, so ``signoff/pending`` still
+  gives the R006 sign-off items. The final database, GDS and views of R007
+  were not built, since they follow the ECO round.
+* Clock-pin slew at TT (the command's 60 ps limit) and the shift and
+  capture modes were not measured on R007 by the flow.

@@ -14,10 +14,13 @@ The block is **not signed off**. Run R006 took the frozen RTL to a routed,
 filled GDS with its hand-off views, and the full sign-off run on it passed 24
 checks and failed four: ir, slack, clocks and electrical. Every failing item
 stands in `signoff/pending` with its figure and cause, and the run with that
-list ends in SIGNOFF OPEN. The checks frozen,
-rebuilt, levels, faults and antenna had nothing to judge (no ECO start, no
-committed views, no hardened block, no project fault listed, no antenna rules
-in the kit).
+list ends in SIGNOFF OPEN. Run R007 rebuilt the clock trees, added port
+buffers, a shift-mode hold pass and a grid fix, and reached an extracted,
+routed block with 0 router violations, SS setup +6.2 ps, hold met at SS, TT
+and FF in the flow's timing, clk_core skew 64.7 ps and insertion 327.9 ps,
+and IR drop 1.49% (VDD) and 1.57% (VSS) in the flow's analysis. Its ECO
+round stopped with a router error (DRT-1231), so R007 has no final database
+and no sign-off run yet (`runs/r007_clock_tree.rst`).
 
 ## RTL freeze
 
@@ -34,19 +37,20 @@ figures come from `signoff run signoff/joliet_cix.toml` on the R006 database.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
+| clk_core setup at SS, routed, flow timing | 1.12 ns | +6.2 ps (extracted, before ECO) | R007, 74dc4de |
 | clk_core setup at SS, routed, sign-off | 1.12 ns | -34.6 ps, 18 endpoints (bank macro write data) | R006, 2b00136 |
 | Hold at SS, TT, FF, sign-off | 0 ps | -388 ps in func (scan_in to SI), -101 ps in shift | R006, 2b00136 |
 | Setup and hold in shift and capture | 0 ps | capture setup -34.6 ps; shift hold, removal and output hold miss | R006, 2b00136 |
-| Bucket loop (C stage) at SS, routed | 1.12 ns | +60.7 ps slack (`scripts/c_loop_report.tcl`) | R006, 2b00136 |
+| Bucket loop (C stage) at SS, routed | 1.12 ns | +64.3 ps slack (`scripts/c_loop_report.tcl`) | R007, 74dc4de |
 | Core cycles per descriptor, random flows | at most 1.5 | 1.206 (bench `+test=workload`) | R006, 2b00136 |
 | FIFO read to response FIFO | at most 8 core cycles | 6 (RTL assertion on in every run) | R006, 2b00136 |
-| Placed cells | about 50,000 | 45,302 and 5,498 taps after routing | R006, 2b00136 |
+| Placed cells | about 50,000 | 39,456 (34,414 logic, 906 clock, 3,538 hold, 598 port) and 5,498 taps | R007, 74dc4de |
 | Starting utilization, aspect | 56%, 1.6:1 | 55.95% after scan swap, 1.599 | R006, 2b00136 |
-| Skew, insertion (own script) | 80 ps, 350 ps | clk_core 201.7 ps and 457.6 ps at SS (miss); clk_line 26.2 and 218.4; hclk 41.8 and 174.7 | R006, 2b00136 |
+| Skew, insertion (own script) | 80 ps, 350 ps | clk_core 64.7 ps and 327.9 ps at SS, clk_line 41.7 and 206.0, hclk 50.5 and 185.4 (extracted, before ECO) | R007, 74dc4de |
 | Chains | at most 700 flops, one domain each | 16 chains, 105 to 524 flops, all flushed on the final netlist | R006, 2b00136 |
-| SLVT share | at most 32% of cells | 4.1% | R006, 2b00136 |
+| SLVT share | at most 32% of cells | 2.7% | R007, 74dc4de |
 | Static IR drop, sign-off | 3% per rail | VDD 2.54%, VSS 3.75% (miss), at 82.2 mW | R006, 2b00136 |
-| Static IR drop, flow analysis | 3% per rail | VDD 1.52%, VSS 2.96% | R006, 2b00136 |
+| Static IR drop, flow analysis | 3% per rail | VDD 1.49%, VSS 1.57% | R007, 74dc4de |
 | Routing, DRC, LVS | clean | 0 router violations; DRC passes on the 77 of 384 windows that the command sampled; LVS (traced connectivity, no ASAP7 deck) passes | R006, 2b00136 |
 | Mutants caught, coverage | 26 of 30, 14 of 20; 90% lines and branches | 30 of 30, 18 of 20; 100% lines and branches (99.5% and 98.7% by the main bench alone) | R006, 2b00136 |
 
