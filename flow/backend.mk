@@ -65,7 +65,7 @@ $(ROUTED_DB): $(call stamps,$(FILL_DB) $(COMMON_INPUTS) $(FLOW_LIB)/detail_route
 $(EXTRACT_DB): $(call stamps,$(ROUTED_DB) $(POST_PLACE_INPUTS) $(FLOW_LIB)/finish.tcl)
 	$(call run_stage,finish,$(ROUTED_DB),$@)
 
-$(ECO_DB): $(call stamps,$(EXTRACT_DB) $(POST_PLACE_INPUTS) $(FLOW_LIB)/eco.tcl flow/$(FLOW_DESIGN)/eco.tcl)
+$(ECO_DB): $(call stamps,$(EXTRACT_DB) $(POST_PLACE_INPUTS) $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/eco_route.tcl flow/$(FLOW_DESIGN)/eco.tcl)
 	$(call run_stage,eco,$(EXTRACT_DB),$@)
 
 $(FINAL_DB): $(call stamps,$(ECO_DB) $(POST_PLACE_INPUTS) $(FLOW_LIB)/finish.tcl)
