@@ -13,3 +13,55 @@ repair_timing -setup -hold \
     -setup_margin $setup_margin \
     -hold_margin $hold_margin \
     -max_utilization $max_utilization
+
+# repair_design judges a net's slew at its driver, while on a long net of
+# many loads the far pins see the wire's own slew. At R008's extraction two
+# SE pins of a scan_en net of 31 pins read 322.5 ps at SS against the limit
+# of 320 ps (the kit's default_max_transition), and the round above left
+# them. Every data load pin within 5% of that limit gets a buffer of its own
+# at the centroid of those pins, shared by the pins of one net. Without
+# -buffer_name, insert_buffer -load_pins crashed (signal 11 in makeNewName).
+set far_slew_limit 304
+set far_slew_buffer BUFx4f_ASAP7_75t_R
+set_max_transition $far_slew_limit [current_design]
+report_check_types -max_slew -violators -no_line_splits > ${stage}_far_slew.rpt
+set_max_transition 320 [current_design]
+
+set handle [open ${stage}_far_slew.rpt r]
+set far_pins {}
+set far_nets {}
+foreach line [split [read $handle] \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        if {$pin eq "" || [get_property $pin direction] ne "input"} {
+            continue
+        }
+        set net [get_nets -of_objects $pin]
+        set db_net [sta::sta_to_db_net $net]
+        if {[$db_net getSigType] eq "CLOCK"} {
+            continue
+        }
+        dict set far_nets [get_full_name $net] $net
+        dict set far_pins [get_full_name $net] [get_full_name $pin] $pin
+    }
+}
+close $handle
+set far_buffers 0
+dict for {net_name pins} $far_pins {
+    set x 0.0
+    set y 0.0
+    dict for {pin_name pin} $pins {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        lassign [$inst getLocation] px py
+        set x [expr {$x + $px}]
+        set y [expr {$y + $py}]
+    }
+    set count [dict size $pins]
+    set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $far_slew_buffer -net [dict get $far_nets $net_name] \
+        -load_pins [dict values $pins] \
+        -location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]] \
+        -buffer_name far_slew_$far_buffers -net_name far_slew_net_$far_buffers
+    incr far_buffers
+}
+puts "Far-load slew buffers: $far_buffers on [dict size $far_pins] nets"

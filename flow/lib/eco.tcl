@@ -4,13 +4,45 @@
 
 source flow/lib/common.tcl
 source flow/lib/post_place.tcl
+source flow/lib/eco_nets.tcl
 source $block_dir/clock.tcl
-load_corners $::env(FLOW_INPUT) {slow fast}
 
 set stage [file rootname $::env(FLOW_OUTPUT)]
+
+# ------------------------------------------------------------------------------
+# Hold in shift
+# ------------------------------------------------------------------------------
+
+# One session holds one mode's constraints, so the shift repair runs first in
+# a session of its own (flow/lib/eco_shift.tcl) and this one starts from its
+# database
+set ::env(ECO_SHIFT_OUTPUT)  ${stage}_shift.odb
+set ::env(ECO_SHIFT_CHANGES) ${stage}_shift_changes.txt
+if {[catch {
+    exec openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) \
+        flow/lib/eco_shift.tcl >& ${stage}_shift.log
+}]} {
+    utl::error FLW 96 "The shift repair of the ECO round failed, see ${stage}_shift.log."
+}
+set shift_cells {}
+set shift_nets  {}
+set handle [open $::env(ECO_SHIFT_CHANGES) r]
+foreach line [split [string trim [read $handle]] \n] {
+    regexp {^(\S+) (.*)$} $line -> kind name
+    if {$kind eq "cell"} {
+        lappend shift_cells $name
+    } elseif {$kind eq "net"} {
+        lappend shift_nets $name
+    }
+}
+close $handle
+puts "Shift repair: [llength $shift_cells] cells and [llength $shift_nets] nets changed"
+
+load_corners $::env(ECO_SHIFT_OUTPUT) {slow fast}
 set block [ord::get_db_block]
 
-# Extracted parasitics of the database the round starts from
+# Extracted parasitics of the database the round starts from. The nets that
+# the shift repair split keep the parasitics of the whole net.
 foreach corner {slow fast} {
     read_spef -corner $corner [file rootname $::env(FLOW_INPUT)].spef
 }
@@ -22,33 +54,7 @@ report_corner_slacks {slow fast} ${stage}_before.rpt
 # Snapshot
 # ------------------------------------------------------------------------------
 
-# Each signal net with its pins, their cells and places. A net whose entry
-# differs after the edits loses its wires and is routed again.
-proc net_signatures {} {
-    set signatures {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set pins {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-                [$inst getLocation] [$inst getOrient]]
-        }
-        dict set signatures [$net getName] [lsort $pins]
-    }
-    return $signatures
-}
-
-# Placement status and master of every cell, so that only new and resized
-# cells move when the edits are legalized
-set cells {}
-foreach inst [$block getInsts] {
-    dict set cells [$inst getName] [list [$inst getPlacementStatus] [[$inst getMaster] getName] \
-        [$inst getLocation]]
-}
-
+set cells [cell_snapshot]
 remove_fillers
 set before [net_signatures]
 
@@ -57,36 +63,39 @@ set before [net_signatures]
 # ------------------------------------------------------------------------------
 
 global_route -start_incremental
+
+# The global router reroutes the nets whose pins change while it counts. The
+# nets that the shift session changed have their pins touched, so that it
+# counts them too.
+foreach name $shift_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm eq ""} {
+        continue
+    }
+    $iterm disconnect
+    $iterm connect $net
+}
+
 source $block_dir/eco.tcl
 
 # ------------------------------------------------------------------------------
 # Legalization
 # ------------------------------------------------------------------------------
 
-set held {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells $name] && [lindex [dict get $cells $name] 1] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-    }
-}
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_changed $cells
 
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 
 # The router keeps the wires of a net whose pins changed, so they go first
-set after   [net_signatures]
 set reroute {}
-dict for {name pins} $after {
-    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+foreach name [concat [changed_nets $before [net_signatures]] $shift_nets] {
+    if {[$block findNet $name] ne "NULL"} {
         dict set reroute $name 1
     }
 }
@@ -95,17 +104,14 @@ puts "Nets whose pins changed: [dict size $reroute]"
 # In run R007 the router stopped with DRT-1231 (a pin without access point)
 # on the D pin of a register whose net the round had not touched. The signal
 # nets of every cell within 1 um and one row of a new, resized or moved cell
-# therefore lose their wires too; the clock nets keep theirs, so that the
-# tree's routed arrivals stand.
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells $name]} {
-        lappend changed $inst
-        continue
-    }
-    lassign [dict get $cells $name] status master location
-    if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} {
+# therefore lose their wires too. The clock nets keep theirs, so that the
+# tree's routed arrivals stand, and so do nets of more than 16 pins, whose
+# timing a new route changes most. In R008 a scan_en net of 31 pins beside
+# the changed cells came out 2 ps over the slew limit.
+set changed [changed_cells $cells]
+foreach name $shift_cells {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && $inst ni $changed} {
         lappend changed $inst
     }
 }
@@ -120,6 +126,7 @@ foreach inst [$block getInsts] {
     }
 }
 set reach_x 1000
+set neighbour_fanout 16
 set reach_y [[[lindex [$block getRows] 0] getSite] getHeight]
 set neighbours 0
 foreach inst $changed {
@@ -149,7 +156,8 @@ foreach inst $changed {
                 foreach iterm [$other getITerms] {
                     set net [$iterm getNet]
                     if {$net eq "NULL" || [$net isSpecial]
-                        || [$net getSigType] in {POWER GROUND CLOCK}} {
+                        || [$net getSigType] in {POWER GROUND CLOCK}
+                        || [llength [$net getITerms]] > $neighbour_fanout} {
                         continue
                     }
                     if {![dict exists $reroute [$net getName]]} {
