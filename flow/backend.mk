@@ -65,7 +65,7 @@ $(ROUTED_DB): $(call stamps,$(FILL_DB) $(COMMON_INPUTS) $(FLOW_LIB)/detail_route
 $(EXTRACT_DB): $(call stamps,$(ROUTED_DB) $(POST_PLACE_INPUTS) $(FLOW_LIB)/finish.tcl)
 	$(call run_stage,finish,$(ROUTED_DB),$@)
 
-$(ECO_DB): $(call stamps,$(EXTRACT_DB) $(POST_PLACE_INPUTS) $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/eco_route.tcl flow/$(FLOW_DESIGN)/eco.tcl)
+$(ECO_DB): $(call stamps,$(EXTRACT_DB) $(POST_PLACE_INPUTS) $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/eco_nets.tcl $(FLOW_LIB)/eco_shift.tcl $(FLOW_LIB)/eco_route.tcl flow/$(FLOW_DESIGN)/eco.tcl)
 	$(call run_stage,eco,$(EXTRACT_DB),$@)
 
 $(FINAL_DB): $(call stamps,$(ECO_DB) $(POST_PLACE_INPUTS) $(FLOW_LIB)/finish.tcl)
@@ -151,3 +151,9 @@ signoff: $(FINAL_GDS) $(VIEWS) $(FINAL_DIR)/$(FLOW_DESIGN).v
 	    tests/cases/reset_x/run_reset_x.sh netlist $(CHECKS_DIR)/reset_x_final || status=1; \
 	tests/cases/occ/run_occ.sh $(CHECKS_DIR)/occ || status=1; \
 	exit $$status
+
+# The run record's figures (runs/signoff.csv), which the command's record
+# check compares with each run, taken from the last sign-off run
+.PHONY: record
+record:
+	$(PYTHON_EXE) scripts/record_figures.py $(SIGNOFF_OUT)/report.json runs/signoff.csv
