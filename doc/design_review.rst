@@ -19,11 +19,10 @@ and the Joliet-CIX Interface.
 
 Rows 1 to 10 come from the first round and rows 11 to 15 from the second.
 Each row names the testbench run (+test=NAME), model or run record that covers
-it. A row stays open until that cover has run and passed. Row 9 stays open:
-sign-off timing in shift and capture ran on the routed database of run R006,
-with the OCC enables held by case analysis, and setup in capture and hold in
-shift and capture still miss (listed in signoff/pending). The OCC simulation
-part of row 9 passes.
+it. A row stays open until that cover has run and passed. Row 9 closed with
+run R009 (flow at commit 1bd3780): sign-off timing in shift and capture, with
+the OCC enables held by case analysis, passes setup and hold at SS, TT and FF
+on its routed database, and the OCC simulation passes.
 
 ===  ========================================  ========  ========================================  ==========================  ======
 No.  Failing case                              Severity  Fix or reason                             Covered by                  Status
@@ -73,7 +72,7 @@ No.  Failing case                              Severity  Fix or reason          
      packet without TLAST.                               The asynchronous gate first planned was
                                                          replaced by row 15.
 
-9    scan_en rising 0.5 ns after a tclk edge   medium    Glitch-free OCC output with each enable   OCC simulation, sign-off    open
+9    scan_en rising 0.5 ns after a tclk edge   medium    Glitch-free OCC output with each enable   OCC simulation, sign-off    closed
      moves the select while tclk is high,                changed only while its clock is low, a    timing in shift and
      giving an extra shift edge. Case                    stated tester protocol, and case          capture
      analysis cannot reach a registered                  analysis on the fast-enable register

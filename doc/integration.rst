@@ -14,10 +14,9 @@ bus, the clocks, the resets and the test controller meet it on the south
 edge. Its function, ports and registers are given in the Joliet-CIX
 Specification and the Joliet-CIX Interface.
 
-The block is not signed off. Every measured figure below names its run. The
-figures marked R006 come from run R006 (flow at commit 2b00136) and its full
-sign-off run, and the run that signs the block off will replace them. Figures
-that rest on the typical-only SRAM views are estimates.
+The block is signed off by run R009 (flow at commit 1bd3780), whose full
+sign-off run ended in SIGNOFF PASS. Every measured figure below names its
+run. Figures that rest on the typical-only SRAM views are estimates.
 
 
 1 Outline and Placement
@@ -39,8 +38,8 @@ core margin               1.08 um                 on every side
 macros                    12                      10 fakeram_256x128,
                                                   2 fakeregfile_64x64
 macro halo                1.08 um                 inside the core
-utilization (R006)        60.5%                   cells, taps and macros,
-                                                  with 45,302 placed cells
+utilization (R009)        59.0%                   cells, taps and macros,
+                                                  with 39,719 placed cells
 ========================  ======================  ==========================
 
 The ten large macros stand in one band along the north edge and the two FIFO
@@ -75,37 +74,38 @@ there under its own spacing rules.
 The pins are grouped by interface below, with the worst setup and hold slack
 of each group in func. The budgets count from the mean clock arrival at the
 port registers, with zero minimum delay. A positive slack means that the
-budget is met. The slacks were measured on the R006 database with its SPEF
-and the func constraints, one corner a session.
+budget is met. The slacks were measured on the final database of run R009
+(flow at commit 1bd3780) with its SPEF and the func constraints, one corner a
+session, by ``scripts/port_slack_report.tcl``.
 
 ==============================  ===  ====  =====  =======  ========  =======  =============  =============
-Ports                           Dir  Bits  Edge   Layer    Clock     Budget   SS (R006) ps   FF (R006) ps
+Ports                           Dir  Bits  Edge   Layer    Clock     Budget   SS (R009) ps   FF (R009) ps
                                                                               setup / hold   setup / hold
 ==============================  ===  ====  =====  =======  ========  =======  =============  =============
-desc_valid, desc_data           in   129   west   M4       clk_line  560 ps   +463 / +58     +578 / +12
-desc_ready                      out  1     west   M4       clk_line  580 ps   +500 / +119    +585 / +56
-resp_ready                      in   1     west   M4       clk_line  560 ps   +139 / +53     +407 / +16
-resp_valid, resp_data           out  49    west   M4       clk_line  640 ps   +338 / +127    +482 / +55
-m_axis_tready                   in   1     east   M6       clk_core  450 ps   +76 / +63      +300 / +7
-m_axis outputs                  out  292   east   M4, M6   clk_core  450 ps   +323 / +132    +488 / +50
-AHB inputs                      in   53    south  M7       hclk      2.0 ns   +825 / +30     +936 / +8
-AHB outputs                     out  34    south  M7       hclk      2.0 ns   +1708 / +108   +1801 / +48
-test_mode, scan_en, test_occ    in   5     south  M5       tclk      4.0 ns   +5975 / -74    +5989 / -48
-scan_in                         in   16    south  M7       tclk      4.0 ns   +5950 / -388   +5977 / -285
-scan_out                        out  16    south  M7       tclk      4.0 ns   +5826 / +263   +5915 / +140
-rst_core_n, rst_line_n          in   2     south  M5, M7   none      1.12 ns  +905 / none    +989 / none
+desc_valid, desc_data           in   129   west   M4       clk_line  560 ps   +458 / +64     +573 / +13
+desc_ready                      out  1     west   M4       clk_line  580 ps   +472 / +143    +563 / +75
+resp_ready                      in   1     west   M4       clk_line  560 ps   +91 / +98      +393 / +32
+resp_valid, resp_data           out  49    west   M4       clk_line  640 ps   +317 / +142    +466 / +71
+m_axis_tready                   in   1     east   M6       clk_core  450 ps   +50 / +111     +292 / +32
+m_axis outputs                  out  292   east   M4, M6   clk_core  450 ps   +308 / +132    +469 / +66
+AHB inputs                      in   53    south  M7       hclk      2.0 ns   +744 / +41     +891 / +11
+AHB outputs                     out  34    south  M7       hclk      2.0 ns   +1549 / +234   +1725 / +110
+test_mode, scan_en, test_occ    in   5     south  M5       tclk      4.0 ns   +5791 / +73    +5901 / +21
+scan_in                         in   16    south  M7       tclk      4.0 ns   +5752 / none   +5883 / none
+scan_out                        out  16    south  M7       tclk      4.0 ns   +5717 / +346   +5868 / +188
+rst_core_n, rst_line_n          in   2     south  M5, M7   none      1.12 ns  +883 / none    +967 / none
 clk_core, clk_line, hclk, tclk  in   4     south  M5       own       none     none           none
 ==============================  ===  ====  =====  =======  ========  =======  =============  =============
 
 The m_axis outputs are tvalid, tdata, tkeep, tlast and tdest. The AHB inputs
 are hsel, haddr, htrans, hwrite, hsize, hwdata, hready and hresetn, all on
-M7 but htrans[0], which stands on M5. The AHB outputs are hreadyout, hresp
-and hrdata. The resets carry a bound of one core period instead of a budget.
+M7 but htrans[0], which stands on M5 and drives nothing. The AHB outputs are
+hreadyout, hresp and hrdata. The resets carry a bound of one core period
+instead of a budget. In func the hold of scan_in is not checked, because
+scan_en is held low and no scan flop selects its SI pin. It is checked in
+shift (section 7.5). test_mode and scan_en are held constant in func, so
+their row gives the test_occ inputs, which enter synchronizers.
 
-The hold misses of the test inputs and scan_in in func are not real paths.
-scan_en is held low there, so no scan flop selects its SI pin, and the OCC
-programming inputs enter synchronizers. They fall under the open func hold
-item of R006.
 
 2.2 Drivers and Loads
 ---------------------
@@ -149,23 +149,21 @@ should deliver clk_line to the front end and to the block pin with the same
 latency, and clk_core to the DMA and to the block pin likewise. The limits
 are 350 ps of insertion delay and 80 ps of skew in each domain.
 
-The table below gives the earliest and latest arrival of run R006 without OCV
-derates, from the project's clock report on the final database.
+The table below gives the earliest and latest arrival of run R009 without OCV
+derates, from the project's clock report (``scripts/clock_report.tcl``) on the
+final database and its SPEF.
 
 =========  ======  ===================  ===================  ===================  =====================
-Clock      Sinks   SS (R006) ps         TT (R006) ps         FF (R006) ps         Skew SS / TT / FF
+Clock      Sinks   SS (R009) ps         TT (R009) ps         FF (R009) ps         Skew SS / TT / FF
 =========  ======  ===================  ===================  ===================  =====================
-clk_core   7,361   255.9 to 457.6       215.0 to 393.2       190.1 to 362.0       201.7 / 178.3 / 171.9
-clk_line   241     192.2 to 218.4       150.8 to 170.1       127.9 to 145.5       26.2 / 19.2 / 17.7
-hclk       107     132.9 to 174.7       101.8 to 129.9       85.5 to 106.8        41.8 / 28.1 / 21.3
+clk_core   7,361   263.2 to 328.2       209.9 to 271.4       181.5 to 241.3       65.0 / 61.5 / 59.7
+clk_line   241     163.1 to 204.7       129.8 to 169.7       112.3 to 151.8       41.6 / 39.9 / 39.4
+hclk       107     134.9 to 180.0       101.0 to 143.4       82.9 to 124.0        45.1 / 42.5 / 41.1
 =========  ======  ===================  ===================  ===================  =====================
 
-clk_core misses both limits in R006 and stands in the open items. Its macro
-clock pins arrive first and two register groups last. Run R007 builds a new
-tree in every domain, with the port buffer and control buffer that R006
-lacked, and its routed figures will replace the R006 rows. The mean tclk
-arrival at the port registers in shift was 305.1 ps at SS, 246.5 ps at TT
-and 217.5 ps at FF (R006 sign-off).
+Every domain meets both limits at every corner. The latest clk_core sinks
+are the registers at the east end of the logic band and beside the macro
+band, and the earliest those next to the root buffer.
 
 The OCC control registers are clocked ahead of the OCC, on a buffer of their
 own that the port buffer drives, so that neither the pin nor the tree root
@@ -250,24 +248,24 @@ VSS    M9     11      1.6 um  21.6 um  x = 2.28 to 219.88 um,
 5.2 Power
 ---------
 
-The power below was computed by the sign-off run of R006 on the sustained
+The power below was computed by the sign-off run of R009 on the sustained
 workload of the testbench (func, TT, with the extracted parasitics). The
 macro figures are estimates, because the kit views of both macros carry
 typical timing and power only.
 
 ==================================================  ============
-Part                                                Power (R006)
+Part                                                Power (R009)
 ==================================================  ============
-standard cells, clock tree included                 14.8 mW
-clock tree alone                                    6.5 mW
+standard cells, clock tree included                 13.0 mW
+clock tree alone                                    4.8 mW
 macros by their kit Liberty views                   35.5 mW
 macro allowance, 10 x 3 mW and 2 x 1 mW             32.0 mW
-total                                               82.2 mW
+total                                               80.5 mW
 ==================================================  ============
 
 The macro power is counted as the sum of the kit views' own figures and the
 specification's allowance, 67.5 mW in all. The flow's own analysis, at
-default activity and without the allowance, gives 38.5 mW.
+default activity and without the allowance, gives 37.3 mW.
 
 5.3 Static IR Drop
 ------------------
@@ -278,15 +276,15 @@ pins adds to it, so the chip budget must cover the sum. The limit is 3% of the
 supply on each rail.
 
 =====  ==========================  ==========================
-Rail   Sign-off, 82.2 mW (R006)    Flow analysis, 38.5 mW
-                                   (R006)
+Rail   Sign-off, 80.5 mW (R009)    Flow analysis, 37.3 mW
+                                   (R009)
 =====  ==========================  ==========================
-VDD    2.54% (17.7 mV)             1.52% (9.6 mV)
-VSS    3.75% (26.3 mV)             2.96% (18.6 mV)
+VDD    2.54% (17.8 mV)             1.49% (9.4 mV)
+VSS    2.30% (16.1 mV)             1.57% (9.9 mV)
 =====  ==========================  ==========================
 
-The VSS figure misses the limit in R006 and stands in the open items. Its
-cause is not found yet.
+Both rails meet the limit. Their worst sign-off point lies on the
+low-address FIFO macro (u_desc_fifo.u_regfile_low.u_macro, at 19.3, 33.36 um).
 
 
 6 Timing Model and Views
@@ -296,7 +294,7 @@ cause is not found yet.
 ---------
 
 The views listed below are committed under views/ from the final database.
-The first line of each names its generator and its run, and the sign-off
+The first line of each names its generator, and the sign-off
 command compares each with the view that the flow has just built. Liberty
 figures may differ by 1% or 0.5 ps there, and the other views must be equal.
 
@@ -304,7 +302,7 @@ figures may differ by 1% or 0.5 ps there, and the other views must be equal.
 File                    Content
 ======================  ==================================================
 joliet_cix.lef          abstract: outline, 603 signal pins, VDD and VSS,
-                        obstructions on M1 to M9
+                        obstructions on M1 to M9 and the Vt layers
 joliet_cix_slow.lib     timing model at SS, 0.63 V, 100 C
 joliet_cix_typical.lib  timing model at TT, 0.70 V, 25 C
 joliet_cix_fast.lib     timing model at FF, 0.77 V, 0 C
@@ -345,11 +343,10 @@ scan_in, scan_en, test_occ       setup to the functional clocks
 test_mode, tclk, htrans[0]       none
 ===============================  ================================================
 
-The maximum clock tree path at SS is 438.4 ps for clk_core, 192.8 ps for
-clk_line and 162.2 ps for hclk (R006, rising edge). The minimum clock tree
-path is 0.8 ps for clk_core and 11.3 ps for clk_line, because the OCC control
-registers sit on the clock port nets in R006. A chip tree must not be balanced
-to these minimum figures.
+The maximum clock tree path at SS is 318.9 ps for clk_core, 195.4 ps for
+clk_line and 170.6 ps for hclk, and the minimum 31.8, 46.4 and 119.1 ps
+(R009, rising edge). A chip tree is balanced to the insertion delays of
+section 3.2, not to the minimum figures.
 
 6.3 What the Model Leaves Out
 -----------------------------
@@ -365,13 +362,13 @@ block are not in the model, and the block's own sign-off covers them.
 6.4 Read-Back
 -------------
 
-Each view of run R006 was read back by the tools below, from the project's
+Each view of run R009 was read back by the tools below, from the project's
 root. The SDC views were read on the routed netlist with the kit's SS Liberty
-files and the R006 SPEF, in a plain OpenSTA session that sources nothing of
+files and the R009 SPEF, in a plain OpenSTA session that sources nothing of
 the flow.
 
 =======================  =========================================  ================================
-View                     Command                                    Result (R006)
+View                     Command                                    Result (R009)
 =======================  =========================================  ================================
 each Liberty file        sta: read_liberty FILE                     no warning, one cell, 615 pins
                                                                     (603 bits in 12 buses and
@@ -380,26 +377,29 @@ each Liberty file        yosys -p "read_liberty -lib FILE"          no warning, 
                                                                     declarations as the netlist
 joliet_cix.lef           openroad: read_lef of the kit's            one macro, 239.166 x 150.39 um,
                          technology LEF, then read_lef FILE         603 signal and 2 supply pins
-each SDC file            sta: read_liberty, read_verilog,           read without error, and the same
-                         link_design joliet_cix, read_spef,         check_setup warnings as the
-                         read_sdc FILE, check_setup                 constraint sources
+each SDC file            sta: read_liberty, read_verilog,           read without error or warning
+                         link_design joliet_cix, read_spef,
+                         read_sdc FILE, check_setup
 =======================  =========================================  ================================
 
-Each SDC view was then timed at SS, and its worst slack is compared below
-with the sign-off run of R006.
+check_setup lists the two resets without an input delay in func and
+capture, since they carry a bound of one core period instead, and 24
+unclocked OCC control registers in shift, whose fast clocks are held at 0
+there. Each SDC view was then timed at SS, and its worst slack is compared
+below with the sign-off run of R009.
 
 =======  ===============  ===============  ===============  ===============
 Mode     Setup, view      Setup, sign-off  Hold, view       Hold, sign-off
 =======  ===============  ===============  ===============  ===============
-func     -34.6 ps         -34.6 ps         -388.3 ps        -388.3 ps
-capture  -34.6 ps         -34.6 ps         -65.4 ps         -65.4 ps
-shift    +4885.8 ps       +4846.2 ps       -77.0 ps         -101.1 ps
+func     +38.1 ps         +38.1 ps         +34.2 ps         +34.2 ps
+capture  +38.1 ps         +38.1 ps         +34.2 ps         +34.2 ps
+shift    +4802.4 ps       +4779.8 ps       +59.8 ps         +34.2 ps
 =======  ===============  ===============  ===============  ===============
 
-The shift view counts every budget from rollover_reg/CLK, the reference pin
-that the flow session resolved for the mean tclk arrival, while the sign-off
-command resolves a pin of its own. Its port figures are therefore up to 40 ps more optimistic
-than the sign-off's in R006.
+The shift view counts every budget from u_bucket_engine.flush_slot[2]_reg/CLK,
+the reference pin that the flow session resolved for the mean tclk arrival,
+while the sign-off command resolves a pin of its own. Its port figures
+therefore differ from the sign-off's, by 25.6 ps for hold at SS in R009.
 
 Each SDC view states its units (ps and fF) on its second line and sources no
 other file. It names the block's internal pins as reference pins and for case
@@ -434,7 +434,7 @@ runs from scan_in[n] to scan_out[n]. The OCC registers and the reset
 synchronizer flops are in no chain.
 
 =====  ========  ==============  ===========  ============
-Chain  Domain    Length (R006)   Input        Output
+Chain  Domain    Length (R009)   Input        Output
 =====  ========  ==============  ===========  ============
 0      clk_line  235             scan_in[0]   scan_out[0]
 1      clk_core  523             scan_in[1]   scan_out[1]
@@ -454,7 +454,7 @@ Chain  Domain    Length (R006)   Input        Output
 15     clk_core  524             scan_in[15]  scan_out[15]
 =====  ========  ==============  ===========  ============
 
-A full load or unload takes 524 tclk cycles in R006, 5.24 us at 10 ns.
+A full load or unload takes 524 tclk cycles in R009, 5.24 us at 10 ns.
 
 7.3 OCC Programming
 -------------------
@@ -490,7 +490,7 @@ Step  Action
 1     Raise test_mode with tclk low, and wait at least 20 ns before
       the first tclk pulse, while the fast side of each OCC stops.
 2     Raise scan_en, set the test_occ inputs, and shift as many tclk
-      cycles as the longest chain has flops (524 in R006).
+      cycles as the longest chain has flops (524 in R009).
 3     For a fast capture, drop scan_en with tclk low and keep tclk
       low. The pulses end within 8 cycles of the slower fast clock
       (10.24 ns).
@@ -503,48 +503,47 @@ Step  Action
 7.5 Test-Mode Timing
 --------------------
 
-Run R006 misses the test-mode items below at sign-off. Each stands in the open
-items. R007 repairs hold in shift mode as a stage of its own and cuts the
-hold of scan_in outside shift, where scan_en is held low.
+The test modes meet every timing check of the sign-off run of R009 at SS, TT
+and FF, with the OCC enables held by case analysis. Their worst slacks are
+listed below. The hold of scan_in is checked in shift only, because scan_en
+is held low in func and capture, so no scan flop selects its SI pin.
 
-==========================  ==========  ===========================================
-Item                        Slack       Paths
-==========================  ==========  ===========================================
-hold, shift, SS             -101 ps     scan_in to the first flop of each chain
-removal, shift, SS          -40 ps      rst_core_n and rst_line_n to the reset
-                                        synchronizers, which test_mode bypasses
-output hold, shift, FF      -58 ps      hrdata and scan_out, 86 ports
-hold, capture, SS           -65 ps      scan_in[0] to resp_data[6]_reg/SI
-setup, capture, SS          -34.6 ps    the 18 func paths into the bank 0 macro
-==========================  ==========  ===========================================
+==========================  ==========================  =====================================
+Item                        Slack (R009)                Note
+==========================  ==========================  =====================================
+setup, shift                +4779.8 ps at SS            10 ns tclk, 4.0 ns port budgets
+hold, shift                 +34.2 / +20.5 / +2.9 ps     SS / TT / FF, the least margin of the
+                                                        block
+setup, capture              +38.1 ps at SS              the func paths
+hold, capture               +34.2 / +20.5 / +9.6 ps     SS / TT / FF
+removal and output hold     met                         every corner, shift and capture
+==========================  ==========================  =====================================
 
 
 8 Verification Status
 =====================
 
-The checks below were run on R006, or were not run. The full sign-off run
-ended in SIGNOFF OPEN, with ir, slack, clocks and electrical open.
+The checks below were run on R009, or were not run. The full sign-off run
+ended in SIGNOFF PASS.
 
 ==============================  ===============  =====================================================
-Check                           Run              Result and limits of the check (R006)
+Check                           Run              Result and limits of the check (R009)
 ==============================  ===============  =====================================================
 DRC                             sampled          Clean on the 77 of 384 windows that the sign-off
-                                                 command drew. 48,393 markers of 17 rules that stock
+                                                 command drew. 47,584 markers of 17 rules that stock
                                                  blocks break too are not judged. The rest of the die
                                                  is unchecked.
 LVS                             connectivity     Pass. The kit has no LVS deck, so the GDS metal was
                                                  traced to the cell pins and no device was extracted.
                                                  The macros are black boxes.
 antenna                         not run          The kit has no antenna rules.
-setup and hold                  yes              Setup -34.6 ps at SS, hold misses on scan_in, as in
-                                                 sections 2.1 and 7.5. Paths through the macros are
-                                                 estimates.
+setup and hold                  yes              Pass in func, shift and capture at SS, TT and FF,
+                                                 as in sections 2.1 and 7.5. Paths through the
+                                                 macros are estimates.
 power and IR drop               yes              Estimates, since the macro power rests on the kit
                                                  views and the allowance.
 view read-back                  yes              Section 6.4.
-committed views against built   yes              Fail on all seven views. The views in the R006 build
-                                                 predate the first line and the supply pins of the
-                                                 generator, and the next build replaces them.
+committed views against built   yes              Pass on all seven views.
 chip timing with the model      not run          No top has read the model against a flat netlist of
                                                  the four instances.
 ==============================  ===============  =====================================================

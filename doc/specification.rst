@@ -742,8 +742,19 @@ The remaining nets leave over the macros on M6 and M7.
 7.7 Clock Insertion
 -------------------
 
-The OCC is estimated at about 66 ps and the tree at about 260 ps in SLVT,
-which gives 326 ps against the 350 ps budget, a margin of 24 ps.
+The insertion delay runs through the stages of section 6.4: the port buffer,
+the OCC output gate, the root buffer, three trunk levels and a leaf (a clock
+gate clone or a leaf buffer). The port buffer, the OCC gate and the root
+buffer were first estimated at about 66 ps together and the trunk and leaves
+at about 260 ps in SLVT, which gives 326 ps against the 350 ps budget, a
+margin of 24 ps.
+
+One routed figure stands beside the estimate. In run R008 the latest
+register clock path of sign-off's shift mode at SS (tclk to
+u_egress_packer.second_data[102]_reg) took 5 ps to the pin, 17 ps in the
+port buffer, 24 ps in the OCC gate, 26 ps in the root buffer, 132, 54 and
+31 ps in the trunk levels, the first of them with the longest wire, and
+33 ps in the gate clone: 323 ps, a margin of 27 ps.
 
 7.8 Scan Chains
 ---------------

@@ -24,6 +24,8 @@ R004   1674b7e  global route    +3.4    0      -48.5  0         --   --         
 R005   fa2e87d  global route    +43.3   0      -5.7   0         --   --         35,131.4 (--)       r005_pins_off_track.rst
 R006   2b00136  sign-off        -34.6   -273   -1.6   0         0    8,868      35,131.4 (6,565.3)  r006_first_signoff.rst
 R007   74dc4de  extraction      +6.2    0      +1.2   0         0    3,538      35,131.4 (6,037.3)  r007_clock_tree.rst
+R008   d3012d1  sign-off        +34.8   0      +9.7   0         0    3,686      35,131.4 (6,057.1)  r008_eco_signoff.rst
+R009   1bd3780  sign-off        +38.1   0      +9.6   0         0    3,733      35,131.4 (6,060.6)  r009_shift_hold_eco.rst
 =====  =======  ==============  ======  =====  =====  ========  ===  =========  ==================  =========================
 
 RTL Freeze

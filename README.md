@@ -8,19 +8,15 @@ pages and evicted flow heads to the storage DMA on a 256-bit AXI4-Stream. It is
 built flat in ASAP7 for clk_core at 1.12 ns (SS, 0.63 V, 100 C) with 12 SRAM
 macros, full scan and two on-chip clock controllers.
 
-<img src="runs/r006_routed.png" width="480" alt="Routed Joliet-CIX, run R006">
+<img src="runs/r009_routed.png" width="480" alt="Routed Joliet-CIX, run R009">
 
-The block is **not signed off**. Run R006 took the frozen RTL to a routed,
-filled GDS with its hand-off views, and the full sign-off run on it passed 24
-checks and failed four: ir, slack, clocks and electrical. Every failing item
-stands in `signoff/pending` with its figure and cause, and the run with that
-list ends in SIGNOFF OPEN. Run R007 rebuilt the clock trees, added port
-buffers, a shift-mode hold pass and a grid fix, and reached an extracted,
-routed block with 0 router violations, SS setup +6.2 ps, hold met at SS, TT
-and FF in the flow's timing, clk_core skew 64.7 ps and insertion 327.9 ps,
-and IR drop 1.49% (VDD) and 1.57% (VSS) in the flow's analysis. Its ECO
-round stopped with a router error (DRT-1231), so R007 has no final database
-and no sign-off run yet (`runs/r007_clock_tree.rst`).
+Run R009 (flow at commit 1bd3780) is the signed-off block: `make signoff`
+on its final database ends in **SIGNOFF PASS**, with `signoff/pending`
+empty and every own script passing (`runs/r009_shift_hold_eco.rst`). It
+starts from the routed database of R007, whose clock trees, port buffers
+and grid fix answered R006's open items, and adds an ECO round that repairs
+hold in shift with the clock gates timed and buffers the far loads of one
+long scan_en net.
 
 ## RTL freeze
 
@@ -33,32 +29,51 @@ outline.
 ## Targets and results
 
 Each measured figure names the run and commit that produced it. Sign-off
-figures come from `signoff run signoff/joliet_cix.toml` on the R006 database.
+figures come from `signoff run signoff/joliet_cix.toml` on the R009 database.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| clk_core setup at SS, routed, flow timing | 1.12 ns | +6.2 ps (extracted, before ECO) | R007, 74dc4de |
-| clk_core setup at SS, routed, sign-off | 1.12 ns | -34.6 ps, 18 endpoints (bank macro write data) | R006, 2b00136 |
-| Hold at SS, TT, FF, sign-off | 0 ps | -388 ps in func (scan_in to SI), -101 ps in shift | R006, 2b00136 |
-| Setup and hold in shift and capture | 0 ps | capture setup -34.6 ps; shift hold, removal and output hold miss | R006, 2b00136 |
-| Bucket loop (C stage) at SS, routed | 1.12 ns | +64.3 ps slack (`scripts/c_loop_report.tcl`) | R007, 74dc4de |
-| Core cycles per descriptor, random flows | at most 1.5 | 1.206 (bench `+test=workload`) | R006, 2b00136 |
-| FIFO read to response FIFO | at most 8 core cycles | 6 (RTL assertion on in every run) | R006, 2b00136 |
-| Placed cells | about 50,000 | 39,456 (34,414 logic, 906 clock, 3,538 hold, 598 port) and 5,498 taps | R007, 74dc4de |
-| Starting utilization, aspect | 56%, 1.6:1 | 55.95% after scan swap, 1.599 | R006, 2b00136 |
-| Skew, insertion (own script) | 80 ps, 350 ps | clk_core 64.7 ps and 327.9 ps at SS, clk_line 41.7 and 206.0, hclk 50.5 and 185.4 (extracted, before ECO) | R007, 74dc4de |
-| Chains | at most 700 flops, one domain each | 16 chains, 105 to 524 flops, all flushed on the final netlist | R006, 2b00136 |
-| SLVT share | at most 32% of cells | 2.7% | R007, 74dc4de |
-| Static IR drop, sign-off | 3% per rail | VDD 2.54%, VSS 3.75% (miss), at 82.2 mW | R006, 2b00136 |
-| Static IR drop, flow analysis | 3% per rail | VDD 1.49%, VSS 1.57% | R007, 74dc4de |
-| Routing, DRC, LVS | clean | 0 router violations; DRC passes on the 77 of 384 windows that the command sampled; LVS (traced connectivity, no ASAP7 deck) passes | R006, 2b00136 |
-| Mutants caught, coverage | 26 of 30, 14 of 20; 90% lines and branches | 30 of 30, 18 of 20; 100% lines and branches (99.5% and 98.7% by the main bench alone) | R006, 2b00136 |
+| clk_core setup at SS, routed, sign-off | 1.12 ns | +38.1 ps in func and capture (+211.8 at TT, +291.8 at FF) | R009, 1bd3780 |
+| Hold at SS, TT, FF, sign-off | 0 ps | func and capture +34.2, +20.5, +9.6 ps; shift +34.2, +20.5, +2.9 ps | R009, 1bd3780 |
+| Removal and output hold in shift | 0 ps | met at every corner | R009, 1bd3780 |
+| Bucket loop (C stage) at SS, routed | 1.12 ns | +61.9 ps slack (`scripts/c_loop_report.tcl`) | R009, 1bd3780 |
+| Core cycles per descriptor, random flows | at most 1.5 | 1.206 (bench `+test=workload`) | R009, 1bd3780 |
+| FIFO read to response FIFO | at most 8 core cycles | 6 (RTL assertion on in every run) | R009, 1bd3780 |
+| Placed cells | about 50,000 | 39,719: 34,482 logic, 906 clock, 3,733 hold, 598 port, and 5,498 taps | R009, 1bd3780 |
+| Starting utilization, aspect | 56%, 1.6:1 | 55.95% after scan swap, 1.599 | R009, 1bd3780 |
+| Skew, insertion (own script) | 80 ps, 350 ps | clk_core 65.0 ps and 328.2 ps at SS, clk_line 41.6 and 204.7, hclk 45.1 and 180.0 | R009, 1bd3780 |
+| Clock slew at TT, SE slew at SS | 60 ps, 320 ps | 50.6 ps; every SE pin within the limit | R009, 1bd3780 |
+| Chains | at most 700 flops, one domain each | 16 chains, 105 to 524 flops, all flushed on the final netlist | R009, 1bd3780 |
+| SLVT share | at most 32% of cells | 2.7% | R009, 1bd3780 |
+| Static IR drop, sign-off | 3% per rail | VDD 2.54%, VSS 2.30%, at 80.5 mW | R009, 1bd3780 |
+| Static IR drop, flow analysis | 3% per rail | VDD 1.49%, VSS 1.57% | R009, 1bd3780 |
+| Routing, DRC, LVS | clean | 0 router violations; DRC passes on the 77 of 384 windows that the command sampled; LVS (traced connectivity, no ASAP7 deck) passes | R009, 1bd3780 |
+| Mutants caught, coverage | 26 of 30, 14 of 20; 90% lines and branches | 30 of 30, 18 of 20; 100% lines and branches (99.5% and 98.7% by the main bench alone) | R009, 1bd3780 |
 
 Timing through the RAMs rests on their typical-only views, derated 10%, so
 those figures are estimates. The two surviving mutants change the held
 values of `push_dest` and `push_source` in the egress packer while no beat
 is pushed, which only shows on `m_axis_tdest` while `m_axis_tvalid` is low,
 where the interface defines no value.
+
+## Known weaknesses
+
+- Hold in shift at FF passes by 2.9 ps in R009, the least margin of any
+  mode and corner.
+- The tree stage's shift hold repair (`flow/lib/test_hold.tcl`) times shift
+  with scan_en held at 1, so OpenSTA leaves every register behind a clock
+  gate untimed there. The ECO round's shift session times them and made up
+  for it in R009.
+- Every ECO round so far met DRT-1231 on the D pin of
+  `u_egress_packer.u_eviction_queue.even_record[0][13]_reg`. The round
+  retries with that net unrouted, and the cause in the router is not known.
+- The clock trim on global-route parasitics stopped the next repair step
+  with EST-0104, so the flow only reports the arrivals there. The route of
+  the macro trunk buffer over the macro band was not checked on its own.
+- The command's DRC samples 77 of the die's 384 windows, and LVS is
+  connectivity only, because the kit has no LVS deck.
+- R009 reused R007's routed database. A rebuild of the routed block from a
+  clean checkout was not run after R007.
 
 ## Layout of the repository
 
@@ -98,9 +113,11 @@ records were made.
 `make signoff` builds the routed GDS and the hand-off views from a clean
 checkout (about two hours at 8 threads), runs the full sign-off command, and
 then the own scripts: floorplan check, clock skew and insertion at SS, TT and
-FF, SLVT share, C loop timing, the flow's IR drop beside the sign-off figure,
-and the scan flush, four-state reset and OCC simulations on the final
-netlist. `make negatives` runs each own script once on a deliberately bad
+FF, SLVT share, C loop timing, hold buffers by path class, cells by kind, the
+clk_core arrival picture, the flow's IR drop beside the sign-off figure, and
+the scan flush, four-state reset and OCC simulations on the final netlist.
+`make record` then writes the run's figures into `runs/signoff.csv`, which
+the command's record check compares with the next run. `make negatives` runs each own script once on a deliberately bad
 input and passes only if every one of them fails.
 
 Other targets: `make bench`, `make mutants`, `make coverage`, `make function`,
