@@ -105,6 +105,10 @@ ended in SIGNOFF PASS, with every own script passing and make exiting 0:
    SIGNOFF PASS joliet_cix: 30 passed; not applicable: frozen, antenna,
      levels, faults
 
+A run of ``signoff run signoff/joliet_cix.toml --release`` on the same
+database, with its own output folder, ended in SIGNOFF PASS as well (30
+passed, record 20 of 20), and the release is tagged v1.0.
+
 The figures of the sign-off command, in ps unless marked:
 
 ================================  ======================  ======================

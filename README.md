@@ -16,7 +16,8 @@ empty and every own script passing (`runs/r009_shift_hold_eco.rst`). It
 starts from the routed database of R007, whose clock trees, port buffers
 and grid fix answered R006's open items, and adds an ECO round that repairs
 hold in shift with the clock gates timed and buffers the far loads of one
-long scan_en net.
+long scan_en net. `signoff run signoff/joliet_cix.toml --release` on the same
+database also ends in SIGNOFF PASS, and the release is tagged v1.0.
 
 ## RTL freeze
 
