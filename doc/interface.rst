@@ -158,6 +158,11 @@ m_axis_tlast and m_axis_tdest stay unchanged until the beat is taken, except
 when a core reset ends the stream (section 6.2). m_axis_tready may be low for
 any number of cycles.
 
+While m_axis_tvalid is low, m_axis_tdest and m_axis_tlast keep the values of
+the last beat taken, and are 0 from a core reset until the first beat, so
+that they do not toggle between packets. m_axis_tdata is not defined while
+m_axis_tvalid is low.
+
 4.2 Destinations
 ----------------
 

@@ -1037,8 +1037,22 @@ module joliet_cix_tb;
     always @(negedge rst_core_n)
         core_reset_mark = 1;
 
+    // While m_axis_tvalid is low, m_axis_tdest and m_axis_tlast keep the
+    // values of the last beat taken, and are 0 from a core reset until the
+    // first beat (interface section 4.1)
+    logic [2:0]   egress_idle_control  = '0;
+
     always @(posedge clk_core) begin
         core_cycle <= core_cycle + 1;
+
+        if (ports_judged && !m_axis_tvalid && !core_reset_mark && rst_core_n
+            && {m_axis_tdest, m_axis_tlast} !== egress_idle_control)
+            fail($sformatf("idle m_axis_tdest %0d, m_axis_tlast %b, after a beat with tdest %0d, tlast %b",
+                           m_axis_tdest, m_axis_tlast, egress_idle_control[2:1], egress_idle_control[0]));
+        if (!rst_core_n)
+            egress_idle_control = '0;
+        else if (m_axis_tvalid && m_axis_tready)
+            egress_idle_control = {m_axis_tdest, m_axis_tlast};
 
         if (ports_judged && egress_waiting && !core_reset_mark && rst_core_n) begin
             if (!m_axis_tvalid)
