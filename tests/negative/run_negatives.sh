@@ -15,7 +15,7 @@ netlist=${NEGATIVE_NETLIST:-$root/build/joliet_cix/1_synth/joliet_cix.v}
 final_db=${NEGATIVE_FINAL_DB:-$root/build/joliet_cix/final/joliet_cix.odb}
 final_spef=${NEGATIVE_FINAL_SPEF:-}
 final_log=${NEGATIVE_FINAL_LOG:-${final_db%.odb}.log}
-cases=${NEGATIVE_CASES:-"occ slvt floorplan scan reset_x clock c_loop ir"}
+cases=${NEGATIVE_CASES:-"occ slvt floorplan scan reset_x clock c_loop ir port_slack"}
 
 # The checks source the flow settings by relative path
 cd "$root"
@@ -201,6 +201,24 @@ check_ir() {
 
 verdict_ir='^IR FAIL'
 cause_ir='^FAIL  VDD: flow drop'
+
+# -----------------------------------------------------------------------------
+# Port slack report
+# -----------------------------------------------------------------------------
+
+# The final database copied without its parasitics, which the report must not
+# replace with estimates
+prepare_port_slack() {
+    require "$final_db" || return 1
+    cp "$final_db" "$1/joliet_cix.odb"
+}
+
+check_port_slack() {
+    PORT_DB=$1/joliet_cix.odb openroad_run scripts/port_slack_report.tcl
+}
+
+verdict_port_slack='^FAIL  port slack report: '
+cause_port_slack='^FAIL  port slack report: .*/joliet_cix\.spef is missing'
 
 # =============================================================================
 # Runs
