@@ -26,6 +26,7 @@ R006   2b00136  sign-off        -34.6   -273   -1.6   0         0    8,868      
 R007   74dc4de  extraction      +6.2    0      +1.2   0         0    3,538      35,131.4 (6,037.3)  r007_clock_tree.rst
 R008   d3012d1  sign-off        +34.8   0      +9.7   0         0    3,686      35,131.4 (6,057.1)  r008_eco_signoff.rst
 R009   1bd3780  sign-off        +38.1   0      +9.6   0         0    3,733      35,131.4 (6,060.6)  r009_shift_hold_eco.rst
+R010   4a54eef  sign-off        +38.1   0      +9.6   0         0    3,733      35,131.4 (6,060.6)  r010_clean_rebuild.rst
 =====  =======  ==============  ======  =====  =====  ========  ===  =========  ==================  =========================
 
 RTL Freeze
