@@ -21,12 +21,6 @@ set block [ord::get_db_block]
 foreach corner {slow fast} {
     read_spef -corner $corner [file rootname $::env(FLOW_INPUT)].spef
 }
-set sdc_file constraints/${design_name}_shift.sdc
-read_sdc $sdc_file
-source $platform_dir/setRC.tcl
-set_dont_use $dont_use_cells
-read_built_timing
-set_propagated_clock [all_clocks]
 
 # The shift SDC holds scan_en at 1. OpenSTA then passes no rising edge
 # through a clock gate, whose SE pin scan_en drives, so that every register
@@ -34,12 +28,38 @@ set_propagated_clock [all_clocks]
 # R008 nine scan_in paths to such registers missed hold in shift by up to
 # 52.6 ps at SS, unseen by the flow. Here scan_en stays free and the
 # constant sits on the SE pins of the scan registers instead.
-unset_case_analysis [get_ports scan_en]
+#
+# The constant moves while the SDC is read, because the port budgets take
+# their reference pin from the mean clock arrival at the registers
+# (at_mean_arrival), which with scan_en held leaves out every gated register.
+# In R009 that put the reference at FF 8.5 ps ahead of the sign-off
+# command's, so that this session repaired scan_out[6] to +19.4 ps of hold
+# where sign-off measured +2.9 ps.
 set scan_enables [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "lib_pin_name == SE"]
 if {[llength $scan_enables] == 0} {
     utl::error FLW 95 "No SE pin of a scan register found."
 }
-set_case_analysis 1 $scan_enables
+set scan_en_cases 0
+rename set_case_analysis sdc_set_case_analysis
+proc set_case_analysis {value objects} {
+    if {[llength $objects] == 1 && [get_full_name $objects] eq "scan_en"} {
+        incr ::scan_en_cases
+        sdc_set_case_analysis $value $::scan_enables
+    } else {
+        sdc_set_case_analysis $value $objects
+    }
+}
+set sdc_file constraints/${design_name}_shift.sdc
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+read_built_timing
+set_propagated_clock [all_clocks]
+rename set_case_analysis {}
+rename sdc_set_case_analysis set_case_analysis
+if {$scan_en_cases != 2} {
+    utl::error FLW 97 "The shift SDC set scan_en $scan_en_cases times in two readings, not once in each."
+}
 puts "Scan enables held at 1: [llength $scan_enables]"
 report_corner_slacks {slow fast} ${stage}_shift_before.rpt
 
