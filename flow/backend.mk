@@ -150,6 +150,7 @@ signoff: $(FINAL_GDS) $(VIEWS) $(FINAL_DIR)/$(FLOW_DESIGN).v
 	RESET_X_NETLIST=$(FINAL_DIR)/$(FLOW_DESIGN).v \
 	    tests/cases/reset_x/run_reset_x.sh netlist $(CHECKS_DIR)/reset_x_final || status=1; \
 	tests/cases/occ/run_occ.sh $(CHECKS_DIR)/occ || status=1; \
+	scripts/view_readback.sh $(CHECKS_DIR)/view_readback || status=1; \
 	exit $$status
 
 # The run record's figures (runs/signoff.csv), which the command's record

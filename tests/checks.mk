@@ -7,7 +7,7 @@ CHECKS_NETLIST ?= build/joliet_cix/1_synth/joliet_cix.v
 CHECKS_SCAN_DB ?= build/joliet_cix/3_place/3_4_repair_timing.odb
 CHECKS_CHAINS  ?= build/joliet_cix/3_place/scan_chains.rpt
 
-.PHONY: reset-x reset-x-rtl reset-x-netlist scan-flush occ reset-x-final scan-flush-final
+.PHONY: reset-x reset-x-rtl reset-x-netlist scan-flush occ reset-x-final scan-flush-final readback
 
 # -----------------------------------------------------------------------------
 # Four-state reset
@@ -51,3 +51,10 @@ reset-x-final: $(CHECKS_FINAL_NETLIST)
 scan-flush-final: $(CHECKS_FINAL_DB)
 	SCAN_DB=$(CHECKS_FINAL_DB) SCAN_REPORT=$(CHECKS_CHAINS) \
 	    tests/cases/scan/run_scan.sh $(CHECKS_DIR)/scan_final
+
+# -----------------------------------------------------------------------------
+# Hand-off views read back outside the flow
+# -----------------------------------------------------------------------------
+
+readback:
+	scripts/view_readback.sh $(CHECKS_DIR)/view_readback

@@ -15,7 +15,7 @@ netlist=${NEGATIVE_NETLIST:-$root/build/joliet_cix/1_synth/joliet_cix.v}
 final_db=${NEGATIVE_FINAL_DB:-$root/build/joliet_cix/final/joliet_cix.odb}
 final_spef=${NEGATIVE_FINAL_SPEF:-}
 final_log=${NEGATIVE_FINAL_LOG:-${final_db%.odb}.log}
-cases=${NEGATIVE_CASES:-"occ slvt floorplan scan reset_x clock c_loop ir port_slack"}
+cases=${NEGATIVE_CASES:-"occ slvt floorplan scan reset_x clock c_loop ir port_slack readback"}
 
 # The checks source the flow settings by relative path
 cd "$root"
@@ -219,6 +219,33 @@ check_port_slack() {
 
 verdict_port_slack='^FAIL  port slack report: '
 cause_port_slack='^FAIL  port slack report: .*/joliet_cix\.spef is missing'
+
+# -----------------------------------------------------------------------------
+# View read-back
+# -----------------------------------------------------------------------------
+
+# The committed views with one output renamed in the slow timing model
+readback_pin=m_axis_tlast
+
+prepare_readback() {
+    require views/joliet_cix_slow.lib "$final_db" || return 1
+    mkdir -p "$1/views"
+    cp views/* "$1/views/"
+    sed -i "s/pin(\"$readback_pin\")/pin(\"${readback_pin}_lost\")/" "$1/views/joliet_cix_slow.lib"
+    if cmp -s views/joliet_cix_slow.lib "$1/views/joliet_cix_slow.lib"; then
+        echo "pin $readback_pin was not found in views/joliet_cix_slow.lib"
+        return 1
+    fi
+    diff views/joliet_cix_slow.lib "$1/views/joliet_cix_slow.lib"
+    return 0
+}
+
+check_readback() {
+    READBACK_VIEWS=$1/views READBACK_FINAL=${final_db%.odb} scripts/view_readback.sh "$1/run"
+}
+
+verdict_readback='^READBACK FAIL: [0-9]+ of [0-9]+ checks'
+cause_readback='^READBACK FAIL sta .*joliet_cix_slow\.lib: ports differ'
 
 # =============================================================================
 # Runs
