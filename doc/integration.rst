@@ -14,9 +14,11 @@ bus, the clocks, the resets and the test controller meet it on the south
 edge. Its function, ports and registers are given in the Joliet-CIX
 Specification and the Joliet-CIX Interface.
 
-The block is signed off by run R009 (flow at commit 1bd3780), whose full
-sign-off run ended in SIGNOFF PASS. Every measured figure below names its
-run. Figures that rest on the typical-only SRAM views are estimates.
+The block is signed off by run R011 (flow at commit f834836), whose full
+sign-off run ended in SIGNOFF PASS. Run R010 built the same flow up to the
+ECO round from a clean checkout and signed off as well. Every measured figure
+below names its run. Figures that rest on the typical-only SRAM views are
+estimates.
 
 
 1 Outline and Placement
@@ -38,8 +40,8 @@ core margin               1.08 um                 on every side
 macros                    12                      10 fakeram_256x128,
                                                   2 fakeregfile_64x64
 macro halo                1.08 um                 inside the core
-utilization (R009)        59.0%                   cells, taps and macros,
-                                                  with 39,719 placed cells
+utilization (R011)        59.0%                   cells, taps and macros,
+                                                  with 39,717 placed cells
 ========================  ======================  ==========================
 
 The ten large macros stand in one band along the north edge and the two FIFO
@@ -74,26 +76,26 @@ there under its own spacing rules.
 The pins are grouped by interface below, with the worst setup and hold slack
 of each group in func. The budgets count from the mean clock arrival at the
 port registers, with zero minimum delay. A positive slack means that the
-budget is met. The slacks were measured on the final database of run R009
-(flow at commit 1bd3780) with its SPEF and the func constraints, one corner a
+budget is met. The slacks were measured on the final database of run R011
+(flow at commit f834836) with its SPEF and the func constraints, one corner a
 session, by ``scripts/port_slack_report.tcl``.
 
 ==============================  ===  ====  =====  =======  ========  =======  =============  =============
-Ports                           Dir  Bits  Edge   Layer    Clock     Budget   SS (R009) ps   FF (R009) ps
+Ports                           Dir  Bits  Edge   Layer    Clock     Budget   SS (R011) ps   FF (R011) ps
                                                                               setup / hold   setup / hold
 ==============================  ===  ====  =====  =======  ========  =======  =============  =============
-desc_valid, desc_data           in   129   west   M4       clk_line  560 ps   +458 / +64     +573 / +13
+desc_valid, desc_data           in   129   west   M4       clk_line  560 ps   +457 / +64     +573 / +13
 desc_ready                      out  1     west   M4       clk_line  580 ps   +472 / +143    +563 / +75
 resp_ready                      in   1     west   M4       clk_line  560 ps   +91 / +98      +393 / +32
-resp_valid, resp_data           out  49    west   M4       clk_line  640 ps   +317 / +142    +466 / +71
-m_axis_tready                   in   1     east   M6       clk_core  450 ps   +50 / +111     +292 / +32
-m_axis outputs                  out  292   east   M4, M6   clk_core  450 ps   +308 / +132    +469 / +66
+resp_valid, resp_data           out  49    west   M4       clk_line  640 ps   +317 / +149    +466 / +75
+m_axis_tready                   in   1     east   M6       clk_core  450 ps   +75 / +85      +305 / +20
+m_axis outputs                  out  292   east   M4, M6   clk_core  450 ps   +308 / +133    +469 / +66
 AHB inputs                      in   53    south  M7       hclk      2.0 ns   +744 / +41     +891 / +11
-AHB outputs                     out  34    south  M7       hclk      2.0 ns   +1549 / +234   +1725 / +110
-test_mode, scan_en, test_occ    in   5     south  M5       tclk      4.0 ns   +5791 / +73    +5901 / +21
+AHB outputs                     out  34    south  M7       hclk      2.0 ns   +1549 / +241   +1725 / +113
+test_mode, scan_en, test_occ    in   5     south  M5       tclk      4.0 ns   +5792 / +73    +5902 / +21
 scan_in                         in   16    south  M7       tclk      4.0 ns   +5752 / none   +5883 / none
-scan_out                        out  16    south  M7       tclk      4.0 ns   +5717 / +346   +5868 / +188
-rst_core_n, rst_line_n          in   2     south  M5, M7   none      1.12 ns  +883 / none    +967 / none
+scan_out                        out  16    south  M7       tclk      4.0 ns   +5690 / +355   +5855 / +199
+rst_core_n, rst_line_n          in   2     south  M5, M7   none      1.12 ns  +891 / none    +967 / none
 clk_core, clk_line, hclk, tclk  in   4     south  M5       own       none     none           none
 ==============================  ===  ====  =====  =======  ========  =======  =============  =============
 
@@ -149,15 +151,15 @@ should deliver clk_line to the front end and to the block pin with the same
 latency, and clk_core to the DMA and to the block pin likewise. The limits
 are 350 ps of insertion delay and 80 ps of skew in each domain.
 
-The table below gives the earliest and latest arrival of run R009 without OCV
+The table below gives the earliest and latest arrival of run R011 without OCV
 derates, from the project's clock report (``scripts/clock_report.tcl``) on the
 final database and its SPEF.
 
 =========  ======  ===================  ===================  ===================  =====================
-Clock      Sinks   SS (R009) ps         TT (R009) ps         FF (R009) ps         Skew SS / TT / FF
+Clock      Sinks   SS (R011) ps         TT (R011) ps         FF (R011) ps         Skew SS / TT / FF
 =========  ======  ===================  ===================  ===================  =====================
-clk_core   7,361   263.2 to 328.2       209.9 to 271.4       181.5 to 241.3       65.0 / 61.5 / 59.7
-clk_line   241     163.1 to 204.7       129.8 to 169.7       112.3 to 151.8       41.6 / 39.9 / 39.4
+clk_core   7,361   263.0 to 328.2       209.7 to 271.4       181.4 to 241.2       65.2 / 61.7 / 59.9
+clk_line   241     163.6 to 205.2       130.2 to 170.2       112.8 to 152.2       41.6 / 39.9 / 39.4
 hclk       107     134.9 to 180.0       101.0 to 143.4       82.9 to 124.0        45.1 / 42.5 / 41.1
 =========  ======  ===================  ===================  ===================  =====================
 
@@ -248,13 +250,13 @@ VSS    M9     11      1.6 um  21.6 um  x = 2.28 to 219.88 um,
 5.2 Power
 ---------
 
-The power below was computed by the sign-off run of R009 on the sustained
+The power below was computed by the sign-off run of R011 on the sustained
 workload of the testbench (func, TT, with the extracted parasitics). The
 macro figures are estimates, because the kit views of both macros carry
 typical timing and power only.
 
 ==================================================  ============
-Part                                                Power (R009)
+Part                                                Power (R011)
 ==================================================  ============
 standard cells, clock tree included                 13.0 mW
 clock tree alone                                    4.8 mW
@@ -276,8 +278,8 @@ pins adds to it, so the chip budget must cover the sum. The limit is 3% of the
 supply on each rail.
 
 =====  ==========================  ==========================
-Rail   Sign-off, 80.5 mW (R009)    Flow analysis, 37.3 mW
-                                   (R009)
+Rail   Sign-off, 80.5 mW (R011)    Flow analysis, 37.3 mW
+                                   (R011)
 =====  ==========================  ==========================
 VDD    2.54% (17.8 mV)             1.49% (9.4 mV)
 VSS    2.30% (16.1 mV)             1.57% (9.9 mV)
@@ -343,9 +345,9 @@ scan_in, scan_en, test_occ       setup to the functional clocks
 test_mode, tclk, htrans[0]       none
 ===============================  ================================================
 
-The maximum clock tree path at SS is 318.9 ps for clk_core, 195.4 ps for
-clk_line and 170.6 ps for hclk, and the minimum 31.8, 46.4 and 119.1 ps
-(R009, rising edge). A chip tree is balanced to the insertion delays of
+The maximum clock tree path at SS is 318.9 ps for clk_core, 196.0 ps for
+clk_line and 170.6 ps for hclk, and the minimum 31.8, 47.0 and 119.1 ps
+(R011, rising edge). A chip tree is balanced to the insertion delays of
 section 3.2, not to the minimum figures.
 
 6.3 What the Model Leaves Out
@@ -362,44 +364,59 @@ block are not in the model, and the block's own sign-off covers them.
 6.4 Read-Back
 -------------
 
-Each view of run R009 was read back by the tools below, from the project's
-root. The SDC views were read on the routed netlist with the kit's SS Liberty
-files and the R009 SPEF, in a plain OpenSTA session that sources nothing of
-the flow.
+Each view of run R011 was read back by ``scripts/view_readback.sh`` (``make
+readback``, also run by ``make signoff``), from the project's root, in plain
+sessions that source nothing of the flow. The SDC views were read on the
+routed netlist with the kit's SS Liberty files and the R011 SPEF. The script
+takes its expected figures from the final database.
 
 =======================  =========================================  ================================
-View                     Command                                    Result (R009)
+View                     Command                                    Result (R011)
 =======================  =========================================  ================================
-each Liberty file        sta: read_liberty FILE                     no warning, one cell, 615 pins
-                                                                    (603 bits in 12 buses and
-                                                                    scalars)
-each Liberty file        yosys -p "read_liberty -lib FILE"          no warning, the same 36 port
-                                                                    declarations as the netlist
+each Liberty file        sta: read_liberty FILE                     no warning, one cell, 36 ports
+                                                                    with 603 signal bits, as the
+                                                                    database
+each Liberty file        yosys -p "read_liberty -lib FILE"          no warning, module joliet_cix
+                                                                    with the database's 36 ports
 joliet_cix.lef           openroad: read_lef of the kit's            one macro, 239.166 x 150.39 um,
                          technology LEF, then read_lef FILE         603 signal and 2 supply pins
 each SDC file            sta: read_liberty, read_verilog,           read without error or warning
                          link_design joliet_cix, read_spef,
-                         read_sdc FILE, check_setup
+                         read_sdc FILE, check_setup -verbose
 =======================  =========================================  ================================
 
-check_setup lists the two resets without an input delay in func and
-capture, since they carry a bound of one core period instead, and 24
-unclocked OCC control registers in shift, whose fast clocks are held at 0
-there. Each SDC view was then timed at SS, and its worst slack is compared
-below with the sign-off run of R009.
+check_setup reports, and the script does not judge:
+
+* in func and capture, the two resets without an input delay, since they
+  carry a bound of one core period instead;
+* in func and capture, 7,707 and 7,600 register clock pins with multiple
+  clocks, although ``get_property clocks`` gives one clock at each of the
+  pins sampled (clk_core, clk_line or hclk). The cause of the difference was
+  not found; the sign-off command's clock and constraint checks pass;
+* in shift, 24 unclocked OCC control registers, whose fast clocks are held
+  at 0 there, and 12,645 unconstrained endpoints: with scan_en held at 1,
+  OpenSTA passes no clock edge through the clock gates, so the registers
+  behind them go untimed in a plain session. The sign-off command times
+  them.
+
+Each SDC view was then timed at SS, and its worst slack is compared below
+with the sign-off run of R011. The script fails if func or capture differ
+by more than 0.5 ps.
 
 =======  ===============  ===============  ===============  ===============
 Mode     Setup, view      Setup, sign-off  Hold, view       Hold, sign-off
 =======  ===============  ===============  ===============  ===============
-func     +38.1 ps         +38.1 ps         +34.2 ps         +34.2 ps
-capture  +38.1 ps         +38.1 ps         +34.2 ps         +34.2 ps
-shift    +4802.4 ps       +4779.8 ps       +59.8 ps         +34.2 ps
+func     +39.6 ps         +39.6 ps         +34.1 ps         +34.1 ps
+capture  +39.6 ps         +39.6 ps         +34.1 ps         +34.1 ps
+shift    +4827.8 ps       +4805.0 ps       +48.3 ps         +34.1 ps
 =======  ===============  ===============  ===============  ===============
 
 The shift view counts every budget from u_bucket_engine.flush_slot[2]_reg/CLK,
-the reference pin that the flow session resolved for the mean tclk arrival,
-while the sign-off command resolves a pin of its own. Its port figures
-therefore differ from the sign-off's, by 25.6 ps for hold at SS in R009.
+the reference pin that the view's session resolved for the mean tclk arrival
+with scan_en held at 1, which leaves the gated registers out of the mean
+(R011 record). The sign-off command resolves a later pin, so the view's port
+figures differ from the sign-off's, by 14.2 ps for hold at SS in R011, and
+the view's shift figures are not a sign-off.
 
 Each SDC view states its units (ps and fF) on its second line and sources no
 other file. It names the block's internal pins as reference pins and for case
@@ -434,7 +451,7 @@ runs from scan_in[n] to scan_out[n]. The OCC registers and the reset
 synchronizer flops are in no chain.
 
 =====  ========  ==============  ===========  ============
-Chain  Domain    Length (R009)   Input        Output
+Chain  Domain    Length (R011)   Input        Output
 =====  ========  ==============  ===========  ============
 0      clk_line  235             scan_in[0]   scan_out[0]
 1      clk_core  523             scan_in[1]   scan_out[1]
@@ -454,7 +471,7 @@ Chain  Domain    Length (R009)   Input        Output
 15     clk_core  524             scan_in[15]  scan_out[15]
 =====  ========  ==============  ===========  ============
 
-A full load or unload takes 524 tclk cycles in R009, 5.24 us at 10 ns.
+A full load or unload takes 524 tclk cycles in R011, 5.24 us at 10 ns.
 
 7.3 OCC Programming
 -------------------
@@ -490,7 +507,7 @@ Step  Action
 1     Raise test_mode with tclk low, and wait at least 20 ns before
       the first tclk pulse, while the fast side of each OCC stops.
 2     Raise scan_en, set the test_occ inputs, and shift as many tclk
-      cycles as the longest chain has flops (524 in R009).
+      cycles as the longest chain has flops (524 in R011).
 3     For a fast capture, drop scan_en with tclk low and keep tclk
       low. The pulses end within 8 cycles of the slower fast clock
       (10.24 ns).
@@ -503,19 +520,19 @@ Step  Action
 7.5 Test-Mode Timing
 --------------------
 
-The test modes meet every timing check of the sign-off run of R009 at SS, TT
+The test modes meet every timing check of the sign-off run of R011 at SS, TT
 and FF, with the OCC enables held by case analysis. Their worst slacks are
 listed below. The hold of scan_in is checked in shift only, because scan_en
 is held low in func and capture, so no scan flop selects its SI pin.
 
 ==========================  ==========================  =====================================
-Item                        Slack (R009)                Note
+Item                        Slack (R011)                Note
 ==========================  ==========================  =====================================
-setup, shift                +4779.8 ps at SS            10 ns tclk, 4.0 ns port budgets
-hold, shift                 +34.2 / +20.5 / +2.9 ps     SS / TT / FF, the least margin of the
-                                                        block
-setup, capture              +38.1 ps at SS              the func paths
-hold, capture               +34.2 / +20.5 / +9.6 ps     SS / TT / FF
+setup, shift                +4805.0 ps at SS            10 ns tclk, 4.0 ns port budgets
+hold, shift                 +34.1 / +20.6 / +6.7 ps     SS / TT / FF, the least margin of the
+                                                        block (scan_in[11] at FF)
+setup, capture              +39.6 ps at SS              the func paths
+hold, capture               +34.1 / +20.6 / +9.7 ps     SS / TT / FF
 removal and output hold     met                         every corner, shift and capture
 ==========================  ==========================  =====================================
 
@@ -523,14 +540,14 @@ removal and output hold     met                         every corner, shift and 
 8 Verification Status
 =====================
 
-The checks below were run on R009, or were not run. The full sign-off run
+The checks below were run on R011, or were not run. The full sign-off run
 ended in SIGNOFF PASS.
 
 ==============================  ===============  =====================================================
-Check                           Run              Result and limits of the check (R009)
+Check                           Run              Result and limits of the check (R011)
 ==============================  ===============  =====================================================
 DRC                             sampled          Clean on the 77 of 384 windows that the sign-off
-                                                 command drew. 47,584 markers of 17 rules that stock
+                                                 command drew. 47,616 markers of 17 rules that stock
                                                  blocks break too are not judged. The rest of the die
                                                  is unchecked.
 LVS                             connectivity     Pass. The kit has no LVS deck, so the GDS metal was

@@ -27,6 +27,7 @@ R007   74dc4de  extraction      +6.2    0      +1.2   0         0    3,538      
 R008   d3012d1  sign-off        +34.8   0      +9.7   0         0    3,686      35,131.4 (6,057.1)  r008_eco_signoff.rst
 R009   1bd3780  sign-off        +38.1   0      +9.6   0         0    3,733      35,131.4 (6,060.6)  r009_shift_hold_eco.rst
 R010   4a54eef  sign-off        +38.1   0      +9.6   0         0    3,733      35,131.4 (6,060.6)  r010_clean_rebuild.rst
+R011   f834836  sign-off        +39.6   0      +9.7   0         0    3,731      35,131.4 (6,060.5)  r011_shift_reference.rst
 =====  =======  ==============  ======  =====  =====  ========  ===  =========  ==================  =========================
 
 RTL Freeze

@@ -8,16 +8,18 @@ pages and evicted flow heads to the storage DMA on a 256-bit AXI4-Stream. It is
 built flat in ASAP7 for clk_core at 1.12 ns (SS, 0.63 V, 100 C) with 12 SRAM
 macros, full scan and two on-chip clock controllers.
 
-<img src="runs/r009_routed.png" width="480" alt="Routed Joliet-CIX, run R009">
+<img src="runs/r011_routed.png" width="480" alt="Routed Joliet-CIX, run R011">
 
-Run R009 (flow at commit 1bd3780) is the signed-off block: `make signoff`
+Run R011 (flow at commit f834836) is the signed-off block: `make signoff`
 on its final database ends in **SIGNOFF PASS**, with `signoff/pending`
-empty and every own script passing (`runs/r009_shift_hold_eco.rst`). It
-starts from the routed database of R007, whose clock trees, port buffers
-and grid fix answered R006's open items, and adds an ECO round that repairs
-hold in shift with the clock gates timed and buffers the far loads of one
-long scan_en net. `signoff run signoff/joliet_cix.toml --release` on the same
-database also ends in SIGNOFF PASS, and the release is tagged v1.0.
+empty and every own script passing (`runs/r011_shift_reference.rst`).
+Run R010 built the block from a clean checkout at commit 4a54eef, from
+synthesis to sign-off in 1 hour 41 minutes at 8 threads, and ended in
+SIGNOFF PASS too (`runs/r010_clean_rebuild.rst`); it repeated R009, the
+release v1.0, exactly. R011 reruns the ECO round on R010's routed database
+with one change: its shift hold repair takes the port budgets' reference pin
+with every register clocked, as the sign-off command does, which raised the
+least hold margin of the block from 2.9 to 6.7 ps.
 
 ## RTL freeze
 
@@ -30,51 +32,59 @@ outline.
 ## Targets and results
 
 Each measured figure names the run and commit that produced it. Sign-off
-figures come from `signoff run signoff/joliet_cix.toml` on the R009 database.
+figures come from `signoff run signoff/joliet_cix.toml` on the R011 database.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| clk_core setup at SS, routed, sign-off | 1.12 ns | +38.1 ps in func and capture (+211.8 at TT, +291.8 at FF) | R009, 1bd3780 |
-| Hold at SS, TT, FF, sign-off | 0 ps | func and capture +34.2, +20.5, +9.6 ps; shift +34.2, +20.5, +2.9 ps | R009, 1bd3780 |
-| Removal and output hold in shift | 0 ps | met at every corner | R009, 1bd3780 |
-| Bucket loop (C stage) at SS, routed | 1.12 ns | +61.9 ps slack (`scripts/c_loop_report.tcl`) | R009, 1bd3780 |
-| Core cycles per descriptor, random flows | at most 1.5 | 1.206 (bench `+test=workload`) | R009, 1bd3780 |
-| FIFO read to response FIFO | at most 8 core cycles | 6 (RTL assertion on in every run) | R009, 1bd3780 |
-| Placed cells | about 50,000 | 39,719: 34,482 logic, 906 clock, 3,733 hold, 598 port, and 5,498 taps | R009, 1bd3780 |
-| Starting utilization, aspect | 56%, 1.6:1 | 55.95% after scan swap, 1.599 | R009, 1bd3780 |
-| Skew, insertion (own script) | 80 ps, 350 ps | clk_core 65.0 ps and 328.2 ps at SS, clk_line 41.6 and 204.7, hclk 45.1 and 180.0 | R009, 1bd3780 |
-| Clock slew at TT, SE slew at SS | 60 ps, 320 ps | 50.6 ps; every SE pin within the limit | R009, 1bd3780 |
-| Chains | at most 700 flops, one domain each | 16 chains, 105 to 524 flops, all flushed on the final netlist | R009, 1bd3780 |
-| SLVT share | at most 32% of cells | 2.7% | R009, 1bd3780 |
-| Static IR drop, sign-off | 3% per rail | VDD 2.54%, VSS 2.30%, at 80.5 mW | R009, 1bd3780 |
-| Static IR drop, flow analysis | 3% per rail | VDD 1.49%, VSS 1.57% | R009, 1bd3780 |
-| Routing, DRC, LVS | clean | 0 router violations; DRC passes on the 77 of 384 windows that the command sampled; LVS (traced connectivity, no ASAP7 deck) passes | R009, 1bd3780 |
-| Mutants caught, coverage | 26 of 30, 14 of 20; 90% lines and branches | 30 of 30, 18 of 20; 100% lines and branches (99.5% and 98.7% by the main bench alone) | R009, 1bd3780 |
+| clk_core setup at SS, routed, sign-off | 1.12 ns | +39.6 ps in func and capture (+229.8 at TT, +304.8 at FF) | R011, f834836 |
+| Hold at SS, TT, FF, sign-off | 0 ps | func and capture +34.1, +20.6, +9.7 ps; shift +34.1, +20.6, +6.7 ps | R011, f834836 |
+| Removal and output hold in shift | 0 ps | met at every corner | R011, f834836 |
+| Bucket loop (C stage) at SS, routed | 1.12 ns | +62.4 ps slack (`scripts/c_loop_report.tcl`) | R011, f834836 |
+| Core cycles per descriptor, random flows | at most 1.5 | 1.206 (bench `+test=workload`) | R011, f834836 |
+| FIFO read to response FIFO | at most 8 core cycles | 6 (RTL assertion on in every run) | R011, f834836 |
+| Placed cells | about 50,000 | 39,717: 34,482 logic, 906 clock, 3,731 hold, 598 port, and 5,498 taps | R011, f834836 |
+| Starting utilization, aspect | 56%, 1.6:1 | 55.95% after scan swap, 1.599 | R010, 4a54eef |
+| Skew, insertion (own script) | 80 ps, 350 ps | clk_core 65.2 ps and 328.2 ps at SS, clk_line 41.6 and 205.2, hclk 45.1 and 180.0 | R011, f834836 |
+| Clock slew at TT, SE slew at SS | 60 ps, 320 ps | 50.7 ps; every SE pin within the limit | R011, f834836 |
+| Chains | at most 700 flops, one domain each | 16 chains, 105 to 524 flops, all flushed on the final netlist | R011, f834836 |
+| SLVT share | at most 32% of cells | 2.7% | R011, f834836 |
+| Static IR drop, sign-off | 3% per rail | VDD 2.54%, VSS 2.30%, at 80.5 mW | R011, f834836 |
+| Static IR drop, flow analysis | 3% per rail | VDD 1.49%, VSS 1.57% | R011, f834836 |
+| Routing, DRC, LVS | clean | 0 router violations; DRC passes on the 77 of 384 windows that the command sampled; LVS (traced connectivity, no ASAP7 deck) passes | R011, f834836 |
+| Mutants caught, coverage | 26 of 30, 14 of 20; 90% lines and branches | 30 of 30, 19 of 20; 100% lines and branches (99.5% and 98.7% by the main bench alone) | R011, f834836 |
 
 Timing through the RAMs rests on their typical-only views, derated 10%, so
-those figures are estimates. The two surviving mutants change the held
-values of `push_dest` and `push_source` in the egress packer while no beat
-is pushed, which only shows on `m_axis_tdest` while `m_axis_tvalid` is low,
-where the interface defines no value.
+those figures are estimates. The one surviving mutant (106) holds bit 0 of
+`push_source` in the egress packer at 0 while no beat is pushed, which
+changes only `m_axis_tdata` while `m_axis_tvalid` is low, a value that the
+interface leaves undefined. Its twin on `push_dest` (mutant 91) survived
+until R010, and the bench now checks that `m_axis_tdest` and `m_axis_tlast`
+hold while the port is idle (interface section 4.1).
 
 ## Known weaknesses
 
-- Hold in shift at FF passes by 2.9 ps in R009, the least margin of any
-  mode and corner.
+- Hold in shift at FF passes by 6.7 ps in R011 (scan_in[11] to
+  `u_egress_packer.u_eviction_queue.record_data[118]_reg/SI`), the least
+  margin of any mode and corner. The ECO round repairs to 10 ps before its
+  buffers are routed; routing them cost up to 3.3 ps.
 - The tree stage's shift hold repair (`flow/lib/test_hold.tcl`) times shift
   with scan_en held at 1, so OpenSTA leaves every register behind a clock
-  gate untimed there. The ECO round's shift session times them and made up
-  for it in R009.
+  gate untimed there and the port budgets count from a reference pin 8.5 ps
+  early at FF. The ECO round's shift session times them against the
+  sign-off command's reference and makes up for it; the tree stage was not
+  changed, because timing the gated registers there at its 25 ps margin may
+  add thousands of buffers and needs a run of its own.
 - Every ECO round so far met DRT-1231 on the D pin of
-  `u_egress_packer.u_eviction_queue.even_record[0][13]_reg`. The round
-  retries with that net unrouted, and the cause in the router is not known.
+  `u_egress_packer.u_eviction_queue.even_record[0][13]_reg`, a register
+  that no ECO move touches. The round retries with that net unrouted, and
+  the cause in the router is not known.
 - The clock trim on global-route parasitics stopped the next repair step
   with EST-0104, so the flow only reports the arrivals there. The route of
   the macro trunk buffer over the macro band was not checked on its own.
 - The command's DRC samples 77 of the die's 384 windows, and LVS is
   connectivity only, because the kit has no LVS deck.
-- R009 reused R007's routed database. A rebuild of the routed block from a
-  clean checkout was not run after R007.
+- R011 reuses R010's routed database from the build folder; R010 built it
+  from a clean checkout with the same flow up to the ECO round.
 
 ## Layout of the repository
 
@@ -112,16 +122,20 @@ simulation. Every flow stage runs at 8 threads, the count at which the run
 records were made.
 
 `make signoff` builds the routed GDS and the hand-off views from a clean
-checkout (about two hours at 8 threads), runs the full sign-off command, and
+checkout (1 hour 18 minutes of flow at 8 threads in R010, on a 15-core
+machine), runs the full sign-off command (17 minutes at `CORES=6`), and
 then the own scripts: floorplan check, clock skew and insertion at SS, TT and
 FF, SLVT share, C loop timing, hold buffers by path class, cells by kind, the
 clk_core arrival picture, the flow's IR drop beside the sign-off figure, and
-the scan flush, four-state reset and OCC simulations on the final netlist.
+the scan flush, four-state reset and OCC simulations on the final netlist,
+and the read-back of the committed views outside the flow
+(`scripts/view_readback.sh`, also `make readback`).
 `make record` then writes the run's figures into `runs/signoff.csv`, which
-the command's record check compares with the next run. `make negatives` runs each own script once on a deliberately bad
-input and passes only if every one of them fails.
+the command's record check compares with the next run. `make negatives`
+runs each own script once on a deliberately bad input and passes only if
+every one of them fails (10 of 10 cases on R011's databases).
 
 Other targets: `make bench`, `make mutants`, `make coverage`, `make function`,
 `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
 `make final`, `make gds`, `make views`, `make eco`, `make model` (Murphi,
-outside CI), `make reset-x`, `make scan-flush`, `make occ`.
+outside CI), `make reset-x`, `make scan-flush`, `make occ`, `make readback`.
