@@ -140,6 +140,10 @@ The routed layout:
 .. image:: r011_routed.png
    :width: 640
 
+A run of ``signoff run signoff/joliet_cix.toml --release`` on the same
+database, with its own output folder, ended in SIGNOFF PASS as well (30
+passed, record 20 of 20), and the release is tagged v1.1.
+
 ``scripts/view_readback.sh`` (commit 64d15ab), run by hand on R011's
 views after this sign-off run, passed 10 of 10 checks; func and capture read
 from the views equal the sign-off figures. ``make negatives`` on R011's

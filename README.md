@@ -19,7 +19,9 @@ SIGNOFF PASS too (`runs/r010_clean_rebuild.rst`); it repeated R009, the
 release v1.0, exactly. R011 reruns the ECO round on R010's routed database
 with one change: its shift hold repair takes the port budgets' reference pin
 with every register clocked, as the sign-off command does, which raised the
-least hold margin of the block from 2.9 to 6.7 ps.
+least hold margin of the block from 2.9 to 6.7 ps. `signoff run
+signoff/joliet_cix.toml --release` on R011's database also ends in SIGNOFF
+PASS (record 20 of 20), and the release is tagged v1.1.
 
 ## RTL freeze
 
