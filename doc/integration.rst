@@ -390,9 +390,14 @@ check_setup reports, and the script does not judge:
 * in func and capture, the two resets without an input delay, since they
   carry a bound of one core period instead;
 * in func and capture, 7,707 and 7,600 register clock pins with multiple
-  clocks, although ``get_property clocks`` gives one clock at each of the
-  pins sampled (clk_core, clk_line or hclk). The cause of the difference was
-  not found; the sign-off command's clock and constraint checks pass;
+  clocks. In func, ``all_registers -clock tclk`` returns 7,707 registers,
+  the same count, while ``get_property clocks`` gives one clock at each pin
+  sampled (clk_core, clk_line or hclk; clk_core alone at the OCC output),
+  and ``report_checks -path_group tclk`` finds no path. This points to
+  structural searches that follow tclk through the tclk inputs of the OCC
+  output gates and the hclk mux, which the mode's case analysis closes for
+  timing; it was not traced further. The sign-off command's clock and
+  constraint checks pass;
 * in shift, 24 unclocked OCC control registers, whose fast clocks are held
   at 0 there, and 12,645 unconstrained endpoints: with scan_en held at 1,
   OpenSTA passes no clock edge through the clock gates, so the registers
