@@ -160,7 +160,7 @@ Weaknesses and what was not run
   extracted shift view, with the gated registers timed, had 10,454 endpoints
   below that stage's 25 ps margin, so timing them there may add thousands of
   buffers; the change needs a run of its own from the tree stage, which
-  R011 was not.
+  R011 was not. Run R012 made it (``runs/r012_tree_shift_hold.rst``).
 * DRT-1231 recurs on the same register pin in every ECO round; its cause in
   the router is not known.
 * R011 reuses R010's routed database from the build folder. The stages it

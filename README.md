@@ -73,9 +73,11 @@ hold while the port is idle (interface section 4.1).
   with scan_en held at 1, so OpenSTA leaves every register behind a clock
   gate untimed there and the port budgets count from a reference pin 8.5 ps
   early at FF. The ECO round's shift session times them against the
-  sign-off command's reference and makes up for it; the tree stage was not
-  changed, because timing the gated registers there at its 25 ps margin may
-  add thousands of buffers and needs a run of its own.
+  sign-off command's reference and makes up for it. Run R012 timed the
+  gated registers at the tree stage and stopped there: at the stage's 25 ps
+  margin on placement parasitics it inserted 7,954 hold buffers instead of
+  1,193, where the routed block needed 192 more, so the tree stage was not
+  changed (`runs/r012_tree_shift_hold.rst`).
 - Every ECO round so far met DRT-1231 on the D pin of
   `u_egress_packer.u_eviction_queue.even_record[0][13]_reg`, a register
   that no ECO move touches. The round retries with that net unrouted, and
