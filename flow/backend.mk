@@ -153,6 +153,12 @@ signoff: $(FINAL_GDS) $(VIEWS) $(FINAL_DIR)/$(FLOW_DESIGN).v
 	scripts/view_readback.sh $(CHECKS_DIR)/view_readback || status=1; \
 	exit $$status
 
+# Routed length and layers of the clock tree nets, a report without a limit
+.PHONY: clock-routes
+clock-routes: $(FINAL_DB)
+	CLOCK_DB=$(FINAL_DB) CLOCK_ROUTE_REPORT=$(CHECKS_DIR)/clock_routes.rpt \
+	    openroad -python -no_init -no_splash -exit scripts/clock_route_report.py
+
 # The run record's figures (runs/signoff.csv), which the command's record
 # check compares with each run, taken from the last sign-off run
 .PHONY: record

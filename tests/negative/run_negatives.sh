@@ -15,7 +15,7 @@ netlist=${NEGATIVE_NETLIST:-$root/build/joliet_cix/1_synth/joliet_cix.v}
 final_db=${NEGATIVE_FINAL_DB:-$root/build/joliet_cix/final/joliet_cix.odb}
 final_spef=${NEGATIVE_FINAL_SPEF:-}
 final_log=${NEGATIVE_FINAL_LOG:-${final_db%.odb}.log}
-cases=${NEGATIVE_CASES:-"occ slvt floorplan scan reset_x clock c_loop ir port_slack readback"}
+cases=${NEGATIVE_CASES:-"occ slvt floorplan scan reset_x clock c_loop ir port_slack readback clock_routes"}
 
 # The checks source the flow settings by relative path
 cd "$root"
@@ -246,6 +246,24 @@ check_readback() {
 
 verdict_readback='^READBACK FAIL: [0-9]+ of [0-9]+ checks'
 cause_readback='^READBACK FAIL sta .*joliet_cix_slow\.lib: ports differ'
+
+# -----------------------------------------------------------------------------
+# Clock tree routes
+# -----------------------------------------------------------------------------
+
+# The report measures routed wires, so a tree net without one stops it
+prepare_clock_routes() {
+    require "$final_db" || return 1
+    NEGATIVE_INPUT=$final_db NEGATIVE_OUTPUT=$1/routes.odb openroad_run "$here/wire_drop.tcl"
+}
+
+check_clock_routes() {
+    CLOCK_DB=$1/routes.odb CLOCK_ROUTE_REPORT=$1/clock_routes.rpt \
+        openroad -python -no_init -no_splash -exit scripts/clock_route_report.py
+}
+
+verdict_clock_routes='^FAIL  clock routes: '
+cause_clock_routes='1 of [0-9]+ tree nets have no routed wire, the first clock_trunk_[0-9]+_[0-9]+_clk_core_macro_net'
 
 # =============================================================================
 # Runs
