@@ -14,10 +14,12 @@ bus, the clocks, the resets and the test controller meet it on the south
 edge. Its function, ports and registers are given in the Joliet-CIX
 Specification and the Joliet-CIX Interface.
 
-The block is signed off by run R011 (flow at commit f834836), whose full
-sign-off run ended in SIGNOFF PASS. Run R010 built the same flow up to the
-ECO round from a clean checkout and signed off as well. Every measured figure
-below names its run. Figures that rest on the typical-only SRAM views are
+The block is signed off by run R013: one ``make signoff`` at commit 0affd63
+from a clean checkout, which ended in SIGNOFF PASS. Its flow is that of run
+R011 (commit f834836), and it repeated R011's final database, netlist and
+layout byte for byte and every figure of R011's sign-off run, so the figures
+below, measured on R011, hold for R013 unchanged. Every measured figure
+names its run. Figures that rest on the typical-only SRAM views are
 estimates.
 
 
@@ -545,8 +547,8 @@ removal and output hold     met                         every corner, shift and 
 8 Verification Status
 =====================
 
-The checks below were run on R011, or were not run. The full sign-off run
-ended in SIGNOFF PASS.
+The checks below were run on R011 and again in R013, or were not run. Both
+full sign-off runs ended in SIGNOFF PASS.
 
 ==============================  ===============  =====================================================
 Check                           Run              Result and limits of the check (R011)

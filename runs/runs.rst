@@ -29,11 +29,16 @@ R009   1bd3780  sign-off        +38.1   0      +9.6   0         0    3,733      
 R010   4a54eef  sign-off        +38.1   0      +9.6   0         0    3,733      35,131.4 (6,060.6)  r010_clean_rebuild.rst
 R011   f834836  sign-off        +39.6   0      +9.7   0         0    3,731      35,131.4 (6,060.5)  r011_shift_reference.rst
 R012   82141a7  tree (stopped)  --      --     --     --        --   7,954      35,131.4 (6,427.0)  r012_tree_shift_hold.rst
+R013   0affd63  sign-off        +39.6   0      +9.7   0         0    3,731      35,131.4 (6,060.5)  r013_clean_rebuild.rst
 =====  =======  ==============  ======  =====  =====  ========  ===  =========  ==================  =========================
 
 R012 ran commit 82141a7 with one change to ``flow/lib/test_hold.tcl`` that
 was not committed; its record gives the change, and its hold buffer count is
 that of the tree stage alone.
+
+R013 is ``make signoff`` from a clean checkout with R011's flow and repeats
+R011's databases byte for byte; its record also holds three single-stage
+trials on R010's databases that changed nothing in the flow.
 
 RTL Freeze
 ----------

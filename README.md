@@ -8,20 +8,21 @@ pages and evicted flow heads to the storage DMA on a 256-bit AXI4-Stream. It is
 built flat in ASAP7 for clk_core at 1.12 ns (SS, 0.63 V, 100 C) with 12 SRAM
 macros, full scan and two on-chip clock controllers.
 
-<img src="runs/r011_routed.png" width="480" alt="Routed Joliet-CIX, run R011">
+<img src="runs/r011_routed.png" width="480" alt="Routed Joliet-CIX, run R011, repeated by R013">
 
-Run R011 (flow at commit f834836) is the signed-off block: `make signoff`
-on its final database ends in **SIGNOFF PASS**, with `signoff/pending`
-empty and every own script passing (`runs/r011_shift_reference.rst`).
-Run R010 built the block from a clean checkout at commit 4a54eef, from
-synthesis to sign-off in 1 hour 41 minutes at 8 threads, and ended in
-SIGNOFF PASS too (`runs/r010_clean_rebuild.rst`); it repeated R009, the
-release v1.0, exactly. R011 reruns the ECO round on R010's routed database
-with one change: its shift hold repair takes the port budgets' reference pin
-with every register clocked, as the sign-off command does, which raised the
-least hold margin of the block from 2.9 to 6.7 ps. `signoff run
-signoff/joliet_cix.toml --release` on R011's database also ends in SIGNOFF
-PASS (record 20 of 20), and the release is tagged v1.1.
+Run R013 is the signed-off block: one `make signoff` at commit 0affd63,
+from a clean checkout and an empty build folder, ran the flow from synthesis
+to the hand-off views in 77 minutes at 8 threads and ended in **SIGNOFF
+PASS**, with `signoff/pending` empty and every own script passing
+(`runs/r013_clean_rebuild.rst`). Its flow is that of run R011 (commit
+f834836), and it repeated R011's routed, ECO and final databases byte for
+byte, so R011's record, pictures and figures describe R013 as well. R011's
+one change was in the ECO round: its shift hold repair takes the port
+budgets' reference pin with every register clocked, as the sign-off command
+does, which raised the least hold margin of the block from 2.9 to 6.7 ps
+(`runs/r011_shift_reference.rst`). `signoff run signoff/joliet_cix.toml
+--release` on R011's database also ends in SIGNOFF PASS (record 20 of 20),
+and that release is tagged v1.1.
 
 ## RTL freeze
 
@@ -34,26 +35,27 @@ outline.
 ## Targets and results
 
 Each measured figure names the run and commit that produced it. Sign-off
-figures come from `signoff run signoff/joliet_cix.toml` on the R011 database.
+figures come from `signoff run signoff/joliet_cix.toml` in R013, which gave
+every figure of R011 again.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| clk_core setup at SS, routed, sign-off | 1.12 ns | +39.6 ps in func and capture (+229.8 at TT, +304.8 at FF) | R011, f834836 |
-| Hold at SS, TT, FF, sign-off | 0 ps | func and capture +34.1, +20.6, +9.7 ps; shift +34.1, +20.6, +6.7 ps | R011, f834836 |
-| Removal and output hold in shift | 0 ps | met at every corner | R011, f834836 |
-| Bucket loop (C stage) at SS, routed | 1.12 ns | +62.4 ps slack (`scripts/c_loop_report.tcl`) | R011, f834836 |
-| Core cycles per descriptor, random flows | at most 1.5 | 1.206 (bench `+test=workload`) | R011, f834836 |
-| FIFO read to response FIFO | at most 8 core cycles | 6 (RTL assertion on in every run) | R011, f834836 |
-| Placed cells | about 50,000 | 39,717: 34,482 logic, 906 clock, 3,731 hold, 598 port, and 5,498 taps | R011, f834836 |
-| Starting utilization, aspect | 56%, 1.6:1 | 55.95% after scan swap, 1.599 | R010, 4a54eef |
-| Skew, insertion (own script) | 80 ps, 350 ps | clk_core 65.2 ps and 328.2 ps at SS, clk_line 41.6 and 205.2, hclk 45.1 and 180.0 | R011, f834836 |
-| Clock slew at TT, SE slew at SS | 60 ps, 320 ps | 50.7 ps; every SE pin within the limit | R011, f834836 |
-| Chains | at most 700 flops, one domain each | 16 chains, 105 to 524 flops, all flushed on the final netlist | R011, f834836 |
-| SLVT share | at most 32% of cells | 2.7% | R011, f834836 |
-| Static IR drop, sign-off | 3% per rail | VDD 2.54%, VSS 2.30%, at 80.5 mW | R011, f834836 |
-| Static IR drop, flow analysis | 3% per rail | VDD 1.49%, VSS 1.57% | R011, f834836 |
-| Routing, DRC, LVS | clean | 0 router violations; DRC passes on the 77 of 384 windows that the command sampled; LVS (traced connectivity, no ASAP7 deck) passes | R011, f834836 |
-| Mutants caught, coverage | 26 of 30, 14 of 20; 90% lines and branches | 30 of 30, 19 of 20; 100% lines and branches (99.5% and 98.7% by the main bench alone) | R011, f834836 |
+| clk_core setup at SS, routed, sign-off | 1.12 ns | +39.6 ps in func and capture (+229.8 at TT, +304.8 at FF) | R013, 0affd63 |
+| Hold at SS, TT, FF, sign-off | 0 ps | func and capture +34.1, +20.6, +9.7 ps; shift +34.1, +20.6, +6.7 ps | R013, 0affd63 |
+| Removal and output hold in shift | 0 ps | met at every corner | R013, 0affd63 |
+| Bucket loop (C stage) at SS, routed | 1.12 ns | +62.4 ps slack (`scripts/c_loop_report.tcl`) | R013, 0affd63 |
+| Core cycles per descriptor, random flows | at most 1.5 | 1.206 (bench `+test=workload`) | R013, 0affd63 |
+| FIFO read to response FIFO | at most 8 core cycles | 6 (RTL assertion on in every run) | R013, 0affd63 |
+| Placed cells | about 50,000 | 39,717: 34,482 logic, 906 clock, 3,731 hold, 598 port, and 5,498 taps | R013, 0affd63 |
+| Starting utilization, aspect | 56%, 1.6:1 | 55.95% after scan swap, 1.599 | R013, 0affd63 |
+| Skew, insertion (own script) | 80 ps, 350 ps | clk_core 65.2 ps and 328.2 ps at SS, clk_line 41.6 and 205.2, hclk 45.1 and 180.0 | R013, 0affd63 |
+| Clock slew at TT, SE slew at SS | 60 ps, 320 ps | 50.7 ps; every SE pin within the limit | R013, 0affd63 |
+| Chains | at most 700 flops, one domain each | 16 chains, 105 to 524 flops, all flushed on the final netlist | R013, 0affd63 |
+| SLVT share | at most 32% of cells | 2.7% | R013, 0affd63 |
+| Static IR drop, sign-off | 3% per rail | VDD 2.54%, VSS 2.30%, at 80.5 mW | R013, 0affd63 |
+| Static IR drop, flow analysis | 3% per rail | VDD 1.49%, VSS 1.57% | R013, 0affd63 |
+| Routing, DRC, LVS | clean | 0 router violations; DRC passes on the 77 of 384 windows that the command sampled; LVS (traced connectivity, no ASAP7 deck) passes | R013, 0affd63 |
+| Mutants caught, coverage | 26 of 30, 14 of 20; 90% lines and branches | 30 of 30, 19 of 20; 100% lines and branches (99.5% and 98.7% by the main bench alone) | R013, 0affd63 |
 
 Timing through the RAMs rests on their typical-only views, derated 10%, so
 those figures are estimates. The one surviving mutant (106) holds bit 0 of
@@ -65,7 +67,7 @@ hold while the port is idle (interface section 4.1).
 
 ## Known weaknesses
 
-- Hold in shift at FF passes by 6.7 ps in R011 (scan_in[11] to
+- Hold in shift at FF passes by 6.7 ps in R013 (scan_in[11] to
   `u_egress_packer.u_eviction_queue.record_data[118]_reg/SI`), the least
   margin of any mode and corner. The ECO round repairs to 10 ps before its
   buffers are routed; routing them cost up to 3.3 ps.
@@ -80,15 +82,27 @@ hold while the port is idle (interface section 4.1).
   changed (`runs/r012_tree_shift_hold.rst`).
 - Every ECO round so far met DRT-1231 on the D pin of
   `u_egress_packer.u_eviction_queue.even_record[0][13]_reg`, a register
-  that no ECO move touches. The round retries with that net unrouted, and
-  the cause in the router is not known.
-- The clock trim on global-route parasitics stopped the next repair step
-  with EST-0104, so the flow only reports the arrivals there. The route of
-  the macro trunk buffer over the macro band was not checked on its own.
+  that no ECO move touches. The round retries with that net unrouted. A
+  trial in R013 met the same error at another thread count and with the
+  fill placed before routing; the cause in the router is not known.
+- The clock tree is built and trimmed on placement estimates, which take
+  every clock net on M5, while the routed leaf nets run about three
+  quarters of their length on M2 and M3 (`make clock-routes`). The spread
+  of clk_core grows from 44.1 ps there to 63.3 ps at global route. Three
+  attempts to balance on global-route parasitics or a closer estimate were
+  worse: a trim at global route (R007, and in R013 within incremental
+  routing) stopped the next repair with EST-0104 and widened the spread, and
+  an estimate on M3 nearly tripled the tree stage's hold buffers and cost
+  54 ps of setup (`runs/r013_clean_rebuild.rst`). The flow only reports the
+  arrivals at global route.
+- A routing rule of wider spacing on the clock trunk was not tried; the
+  routed clk_core tree has 14.8 ps of skew and 21.8 ps of insertion delay to
+  spare at SS.
 - The command's DRC samples 77 of the die's 384 windows, and LVS is
   connectivity only, because the kit has no LVS deck.
-- R011 reuses R010's routed database from the build folder; R010 built it
-  from a clean checkout with the same flow up to the ECO round.
+- R013 ran its lock check in a folder from which the command found no
+  locked limits to compare, so the check was not applicable there; run in
+  the working checkout at the same commit it passed 2 of 2 items.
 
 ## Layout of the repository
 
@@ -126,8 +140,8 @@ simulation. Every flow stage runs at 8 threads, the count at which the run
 records were made.
 
 `make signoff` builds the routed GDS and the hand-off views from a clean
-checkout (1 hour 18 minutes of flow at 8 threads in R010, on a 15-core
-machine), runs the full sign-off command (17 minutes at `CORES=6`), and
+checkout (77 minutes of flow at 8 threads in R013, on a 15-core
+machine), runs the full sign-off command (15 minutes at `CORES=6`), and
 then the own scripts: floorplan check, clock skew and insertion at SS, TT and
 FF, SLVT share, C loop timing, hold buffers by path class, cells by kind, the
 clk_core arrival picture, the flow's IR drop beside the sign-off figure, and
@@ -137,7 +151,9 @@ and the read-back of the committed views outside the flow
 `make record` then writes the run's figures into `runs/signoff.csv`, which
 the command's record check compares with the next run. `make negatives`
 runs each own script once on a deliberately bad input and passes only if
-every one of them fails (10 of 10 cases on R011's databases).
+every one of them fails (11 of 11 cases on R013's databases). `make
+clock-routes` reports the routed length and layers of every clock tree net
+(`scripts/clock_route_report.py`); it has no limit.
 
 Other targets: `make bench`, `make mutants`, `make coverage`, `make function`,
 `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
