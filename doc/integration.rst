@@ -14,11 +14,12 @@ bus, the clocks, the resets and the test controller meet it on the south
 edge. Its function, ports and registers are given in the Joliet-CIX
 Specification and the Joliet-CIX Interface.
 
-The block is signed off by run R013: one ``make signoff`` at commit 0affd63
-from a clean checkout, which ended in SIGNOFF PASS. Its flow is that of run
-R011 (commit f834836), and it repeated R011's final database, netlist and
-layout byte for byte and every figure of R011's sign-off run, so the figures
-below, measured on R011, hold for R013 unchanged. Every measured figure
+The block is signed off by run R014: one ``make signoff`` at commit a474056
+from a clean checkout, which ended in SIGNOFF PASS, as run R013 at commit
+0affd63 did before it. Their flow is that of run R011 (commit f834836), and
+both repeated R011's final database, netlist and layout byte for byte and
+every figure of R011's sign-off run, so the figures below, measured on
+R011, hold for R013 and R014 unchanged. Every measured figure
 names its run. Figures that rest on the typical-only SRAM views are
 estimates.
 
@@ -547,8 +548,8 @@ removal and output hold     met                         every corner, shift and 
 8 Verification Status
 =====================
 
-The checks below were run on R011 and again in R013, or were not run. Both
-full sign-off runs ended in SIGNOFF PASS.
+The checks below were run on R011 and again in R013 and R014, or were not
+run. All three full sign-off runs ended in SIGNOFF PASS.
 
 ==============================  ===============  =====================================================
 Check                           Run              Result and limits of the check (R011)

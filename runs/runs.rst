@@ -30,6 +30,7 @@ R010   4a54eef  sign-off        +38.1   0      +9.6   0         0    3,733      
 R011   f834836  sign-off        +39.6   0      +9.7   0         0    3,731      35,131.4 (6,060.5)  r011_shift_reference.rst
 R012   82141a7  tree (stopped)  --      --     --     --        --   7,954      35,131.4 (6,427.0)  r012_tree_shift_hold.rst
 R013   0affd63  sign-off        +39.6   0      +9.7   0         0    3,731      35,131.4 (6,060.5)  r013_clean_rebuild.rst
+R014   a474056  sign-off        +39.6   0      +9.7   0         0    3,731      35,131.4 (6,060.5)  r014_clean_rebuild.rst
 =====  =======  ==============  ======  =====  =====  ========  ===  =========  ==================  =========================
 
 R012 ran commit 82141a7 with one change to ``flow/lib/test_hold.tcl`` that
@@ -38,7 +39,8 @@ that of the tree stage alone.
 
 R013 is ``make signoff`` from a clean checkout with R011's flow and repeats
 R011's databases byte for byte; its record also holds three single-stage
-trials on R010's databases that changed nothing in the flow.
+trials on R010's databases that changed nothing in the flow. R014 repeats
+R013 with the lock check run, and its record holds a fourth trial, stopped.
 
 RTL Freeze
 ----------

@@ -8,21 +8,22 @@ pages and evicted flow heads to the storage DMA on a 256-bit AXI4-Stream. It is
 built flat in ASAP7 for clk_core at 1.12 ns (SS, 0.63 V, 100 C) with 12 SRAM
 macros, full scan and two on-chip clock controllers.
 
-<img src="runs/r011_routed.png" width="480" alt="Routed Joliet-CIX, run R011, repeated by R013">
+<img src="runs/r011_routed.png" width="480" alt="Routed Joliet-CIX, run R011, repeated by R013 and R014">
 
-Run R013 is the signed-off block: one `make signoff` at commit 0affd63,
+Run R014 is the signed-off block: one `make signoff` at commit a474056,
 from a clean checkout and an empty build folder, ran the flow from synthesis
-to the hand-off views in 77 minutes at 8 threads and ended in **SIGNOFF
-PASS**, with `signoff/pending` empty and every own script passing
-(`runs/r013_clean_rebuild.rst`). Its flow is that of run R011 (commit
-f834836), and it repeated R011's routed, ECO and final databases byte for
-byte, so R011's record, pictures and figures describe R013 as well. R011's
-one change was in the ECO round: its shift hold repair takes the port
-budgets' reference pin with every register clocked, as the sign-off command
-does, which raised the least hold margin of the block from 2.9 to 6.7 ps
-(`runs/r011_shift_reference.rst`). `signoff run signoff/joliet_cix.toml
---release` on R011's database also ends in SIGNOFF PASS (record 20 of 20),
-and that release is tagged v1.1.
+to the hand-off views and ended in **SIGNOFF PASS** (30 passed, the lock
+check among them), with `signoff/pending` empty and every own script
+passing (`runs/r014_clean_rebuild.rst`). Run R013 did the same at commit
+0affd63 in 1 hour 37 minutes (`runs/r013_clean_rebuild.rst`). Their flow is
+that of run R011 (commit f834836), and both repeated R011's routed, ECO and
+final databases byte for byte, so R011's record, pictures and figures
+describe them as well. R011's one change was in the ECO round: its shift
+hold repair takes the port budgets' reference pin with every register
+clocked, as the sign-off command does, which raised the least hold margin
+of the block from 2.9 to 6.7 ps (`runs/r011_shift_reference.rst`). `signoff
+run signoff/joliet_cix.toml --release` on R011's database also ends in
+SIGNOFF PASS (record 20 of 20), and that release is tagged v1.1.
 
 ## RTL freeze
 
@@ -35,27 +36,27 @@ outline.
 ## Targets and results
 
 Each measured figure names the run and commit that produced it. Sign-off
-figures come from `signoff run signoff/joliet_cix.toml` in R013, which gave
-every figure of R011 again.
+figures come from `signoff run signoff/joliet_cix.toml` in R014, which gave
+every figure of R011 and R013 again.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| clk_core setup at SS, routed, sign-off | 1.12 ns | +39.6 ps in func and capture (+229.8 at TT, +304.8 at FF) | R013, 0affd63 |
-| Hold at SS, TT, FF, sign-off | 0 ps | func and capture +34.1, +20.6, +9.7 ps; shift +34.1, +20.6, +6.7 ps | R013, 0affd63 |
-| Removal and output hold in shift | 0 ps | met at every corner | R013, 0affd63 |
-| Bucket loop (C stage) at SS, routed | 1.12 ns | +62.4 ps slack (`scripts/c_loop_report.tcl`) | R013, 0affd63 |
-| Core cycles per descriptor, random flows | at most 1.5 | 1.206 (bench `+test=workload`) | R013, 0affd63 |
-| FIFO read to response FIFO | at most 8 core cycles | 6 (RTL assertion on in every run) | R013, 0affd63 |
-| Placed cells | about 50,000 | 39,717: 34,482 logic, 906 clock, 3,731 hold, 598 port, and 5,498 taps | R013, 0affd63 |
-| Starting utilization, aspect | 56%, 1.6:1 | 55.95% after scan swap, 1.599 | R013, 0affd63 |
-| Skew, insertion (own script) | 80 ps, 350 ps | clk_core 65.2 ps and 328.2 ps at SS, clk_line 41.6 and 205.2, hclk 45.1 and 180.0 | R013, 0affd63 |
-| Clock slew at TT, SE slew at SS | 60 ps, 320 ps | 50.7 ps; every SE pin within the limit | R013, 0affd63 |
-| Chains | at most 700 flops, one domain each | 16 chains, 105 to 524 flops, all flushed on the final netlist | R013, 0affd63 |
-| SLVT share | at most 32% of cells | 2.7% | R013, 0affd63 |
-| Static IR drop, sign-off | 3% per rail | VDD 2.54%, VSS 2.30%, at 80.5 mW | R013, 0affd63 |
-| Static IR drop, flow analysis | 3% per rail | VDD 1.49%, VSS 1.57% | R013, 0affd63 |
-| Routing, DRC, LVS | clean | 0 router violations; DRC passes on the 77 of 384 windows that the command sampled; LVS (traced connectivity, no ASAP7 deck) passes | R013, 0affd63 |
-| Mutants caught, coverage | 26 of 30, 14 of 20; 90% lines and branches | 30 of 30, 19 of 20; 100% lines and branches (99.5% and 98.7% by the main bench alone) | R013, 0affd63 |
+| clk_core setup at SS, routed, sign-off | 1.12 ns | +39.6 ps in func and capture (+229.8 at TT, +304.8 at FF) | R014, a474056 |
+| Hold at SS, TT, FF, sign-off | 0 ps | func and capture +34.1, +20.6, +9.7 ps; shift +34.1, +20.6, +6.7 ps | R014, a474056 |
+| Removal and output hold in shift | 0 ps | met at every corner | R014, a474056 |
+| Bucket loop (C stage) at SS, routed | 1.12 ns | +62.4 ps slack (`scripts/c_loop_report.tcl`) | R014, a474056 |
+| Core cycles per descriptor, random flows | at most 1.5 | 1.206 (bench `+test=workload`) | R014, a474056 |
+| FIFO read to response FIFO | at most 8 core cycles | 6 (RTL assertion on in every run) | R014, a474056 |
+| Placed cells | about 50,000 | 39,717: 34,482 logic, 906 clock, 3,731 hold, 598 port, and 5,498 taps | R014, a474056 |
+| Starting utilization, aspect | 56%, 1.6:1 | 55.95% after scan swap, 1.599 | R014, a474056 |
+| Skew, insertion (own script) | 80 ps, 350 ps | clk_core 65.2 ps and 328.2 ps at SS, clk_line 41.6 and 205.2, hclk 45.1 and 180.0 | R014, a474056 |
+| Clock slew at TT, SE slew at SS | 60 ps, 320 ps | 50.7 ps; every SE pin within the limit | R014, a474056 |
+| Chains | at most 700 flops, one domain each | 16 chains, 105 to 524 flops, all flushed on the final netlist | R014, a474056 |
+| SLVT share | at most 32% of cells | 2.7% | R014, a474056 |
+| Static IR drop, sign-off | 3% per rail | VDD 2.54%, VSS 2.30%, at 80.5 mW | R014, a474056 |
+| Static IR drop, flow analysis | 3% per rail | VDD 1.49%, VSS 1.57% | R014, a474056 |
+| Routing, DRC, LVS | clean | 0 router violations; DRC passes on the 77 of 384 windows that the command sampled; LVS (traced connectivity, no ASAP7 deck) passes | R014, a474056 |
+| Mutants caught, coverage | 26 of 30, 14 of 20; 90% lines and branches | 30 of 30, 19 of 20; 100% lines and branches (99.5% and 98.7% by the main bench alone) | R014, a474056 |
 
 Timing through the RAMs rests on their typical-only views, derated 10%, so
 those figures are estimates. The one surviving mutant (106) holds bit 0 of
@@ -67,7 +68,7 @@ hold while the port is idle (interface section 4.1).
 
 ## Known weaknesses
 
-- Hold in shift at FF passes by 6.7 ps in R013 (scan_in[11] to
+- Hold in shift at FF passes by 6.7 ps in R014 (scan_in[11] to
   `u_egress_packer.u_eviction_queue.record_data[118]_reg/SI`), the least
   margin of any mode and corner. The ECO round repairs to 10 ps before its
   buffers are routed; routing them cost up to 3.3 ps.
@@ -95,14 +96,13 @@ hold while the port is idle (interface section 4.1).
   an estimate on M3 nearly tripled the tree stage's hold buffers and cost
   54 ps of setup (`runs/r013_clean_rebuild.rst`). The flow only reports the
   arrivals at global route.
-- A routing rule of wider spacing on the clock trunk was not tried; the
-  routed clk_core tree has 14.8 ps of skew and 21.8 ps of insertion delay to
-  spare at SS.
+- A routing rule of double spacing on the clock trunk, tried once beside
+  R014, made the clk_core spread at global route 4.5 ps wider and detailed
+  routing about four times slower, and was stopped before extraction
+  (`runs/r014_clean_rebuild.rst`). The trunk keeps the default rule; the
+  sign-off timing has no crosstalk analysis that would show its benefit.
 - The command's DRC samples 77 of the die's 384 windows, and LVS is
   connectivity only, because the kit has no LVS deck.
-- R013 ran its lock check in a folder from which the command found no
-  locked limits to compare, so the check was not applicable there; run in
-  the working checkout at the same commit it passed 2 of 2 items.
 
 ## Layout of the repository
 
