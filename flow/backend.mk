@@ -47,7 +47,7 @@ $(TREE_DB): $(call stamps,$(PLACED_DB) $(POST_PLACE_INPUTS) $(FLOW_LIB)/cts.tcl 
 $(CTS_DB): $(call stamps,$(TREE_DB) $(POST_PLACE_INPUTS) constraints/$(FLOW_DESIGN)_shift.sdc $(FLOW_LIB)/test_hold.tcl)
 	$(call run_stage,test_hold,$(TREE_DB),$@)
 
-$(GROUTE_DB): $(call stamps,$(CTS_DB) $(POST_PLACE_INPUTS) $(FLOW_LIB)/global_route.tcl)
+$(GROUTE_DB): $(call stamps,$(CTS_DB) $(POST_PLACE_INPUTS) $(FLOW_LIB)/global_route.tcl $(FLOW_LIB)/clock_tree.tcl)
 	$(call run_stage,global_route,$(CTS_DB),$@)
 
 $(FILL_DB): $(call stamps,$(GROUTE_DB) $(COMMON_INPUTS) $(FLOW_LIB)/post_place.tcl $(FLOW_LIB)/fill.tcl)
@@ -65,7 +65,9 @@ $(ROUTED_DB): $(call stamps,$(FILL_DB) $(COMMON_INPUTS) $(FLOW_LIB)/detail_route
 $(EXTRACT_DB): $(call stamps,$(ROUTED_DB) $(POST_PLACE_INPUTS) $(FLOW_LIB)/finish.tcl)
 	$(call run_stage,finish,$(ROUTED_DB),$@)
 
-$(ECO_DB): $(call stamps,$(EXTRACT_DB) $(POST_PLACE_INPUTS) $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/eco_nets.tcl $(FLOW_LIB)/eco_shift.tcl $(FLOW_LIB)/eco_route.tcl flow/$(FLOW_DESIGN)/eco.tcl)
+$(ECO_DB): $(call stamps,$(EXTRACT_DB) $(POST_PLACE_INPUTS) constraints/$(FLOW_DESIGN)_shift.sdc \
+                   $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/eco_nets.tcl $(FLOW_LIB)/eco_shift.tcl \
+                   $(FLOW_LIB)/eco_route.tcl flow/$(FLOW_DESIGN)/eco.tcl)
 	$(call run_stage,eco,$(EXTRACT_DB),$@)
 
 $(FINAL_DB): $(call stamps,$(ECO_DB) $(POST_PLACE_INPUTS) $(FLOW_LIB)/finish.tcl)
@@ -104,7 +106,8 @@ $(FINAL_GDS): $(call stamps,$(FINAL_DB) $(FLOW_LIB)/stream_gds.py)
 
 # views.tcl reads the view, corner or mode from the output's name
 
-VIEW_INPUTS := $(FINAL_DB) $(COMMON_INPUTS) $(FLOW_LIB)/post_place.tcl $(FLOW_LIB)/views.tcl
+VIEW_INPUTS := $(FINAL_DB) $(COMMON_INPUTS) $(FLOW_LIB)/post_place.tcl $(FLOW_LIB)/views.tcl \
+               $(sort $(wildcard constraints/*.tcl))
 
 $(VIEWS_DIR)/$(FLOW_DESIGN).lef: $(call stamps,$(VIEW_INPUTS))
 	$(call run_stage,views,$(FINAL_DB),$@)
@@ -136,7 +139,7 @@ SIGNOFF_FLAGS ?=
 signoff: $(FINAL_GDS) $(VIEWS) $(FINAL_DIR)/$(FLOW_DESIGN).v
 	@status=0; \
 	signoff run $(CONFIG) -j $(CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl || status=1; \
+	PLACED_DB=$(FINAL_DB) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl || status=1; \
 	openroad -no_init -no_splash -exit scripts/clock_report.tcl || status=1; \
 	openroad -no_init -no_splash -exit scripts/slvt_share.tcl || status=1; \
 	openroad -no_init -no_splash -exit scripts/c_loop_report.tcl || status=1; \

@@ -85,7 +85,7 @@ $(PLACE_DIR)/3_2_scan_stitch.odb: $(call stamps,$(PLACE_DIR)/3_1_global_place.od
 	$(call run_stage,scan_stitch,$(PLACE_DIR)/3_1_global_place.odb,$@)
 
 $(PLACE_DIR)/3_3_repair_design.odb: $(call stamps,$(PLACE_DIR)/3_2_scan_stitch.odb $(TIMING_INPUTS) \
-                                      $(FLOW_LIB)/repair_design.tcl)
+                                      $(FLOW_LIB)/repair_design.tcl $(FLOW_LIB)/clock_tree.tcl)
 	$(call run_stage,repair_design,$(PLACE_DIR)/3_2_scan_stitch.odb,$@)
 
 $(PLACED_DB): $(call stamps,$(PLACE_DIR)/3_3_repair_design.odb $(TIMING_INPUTS) $(FLOW_LIB)/repair_timing.tcl)

@@ -2,8 +2,8 @@
 # synth.mk    Yosys synthesis of the flat netlist
 # ==============================================================================
 
-SYNTH_DIR     := build/joliet_cix/1_synth
-SYNTH_NETLIST := $(SYNTH_DIR)/joliet_cix.v
+SYNTH_DIR     := $(FLOW_BUILD)/1_synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(FLOW_DESIGN).v
 SYNTH_THREADS ?= 4
 
 .PHONY: synth

@@ -214,6 +214,7 @@ set supply_top [[$tech findLayer $target_supply_top] getRoutingLevel]
 set high_signals {}
 set high_supplies {}
 set supply_layers_found {}
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     set supply [expr {[$net getSigType] in {POWER GROUND}}]
     foreach swire [$net getSWires] {
@@ -235,8 +236,10 @@ foreach net [$block getNets] {
     }
     set wire [$net getWire]
     if {!$supply && $wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $signal_top} {
+        $decoder begin $wire
+        while {[$decoder next] != $::odb::dbWireDecoder_END_DECODE} {
+            set layer [$decoder getLayer]
+            if {$layer ne "NULL" && [$layer getRoutingLevel] > $signal_top} {
                 lappend high_signals [$net getName]
             }
         }

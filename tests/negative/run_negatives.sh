@@ -15,7 +15,7 @@ netlist=${NEGATIVE_NETLIST:-$root/build/joliet_cix/1_synth/joliet_cix.v}
 final_db=${NEGATIVE_FINAL_DB:-$root/build/joliet_cix/final/joliet_cix.odb}
 final_spef=${NEGATIVE_FINAL_SPEF:-}
 final_log=${NEGATIVE_FINAL_LOG:-${final_db%.odb}.log}
-cases=${NEGATIVE_CASES:-"occ slvt floorplan scan reset_x clock c_loop ir port_slack readback clock_routes"}
+cases=${NEGATIVE_CASES:-"occ slvt floorplan route_layers scan reset_x clock c_loop ir port_slack readback clock_routes"}
 
 # The checks source the flow settings by relative path
 cd "$root"
@@ -94,6 +94,22 @@ check_floorplan() {
 
 verdict_floorplan='^check_floorplan: [0-9]+ failed'
 cause_floorplan='^FAIL  macro order '
+
+# -----------------------------------------------------------------------------
+# Routing layers of the final database
+# -----------------------------------------------------------------------------
+
+prepare_route_layers() {
+    require "$final_db" "$floorplan_db" || return 1
+    NEGATIVE_INPUT=$final_db NEGATIVE_OUTPUT=$1/route_layers.odb openroad_run "$here/wire_raise.tcl"
+}
+
+check_route_layers() {
+    FLOORPLAN_DB=$floorplan_db PLACED_DB=$1/route_layers.odb openroad_run scripts/check_floorplan.tcl
+}
+
+verdict_route_layers='^check_floorplan: [0-9]+ failed'
+cause_route_layers='^FAIL  signal layers +none above M7: 1 found'
 
 # -----------------------------------------------------------------------------
 # Scan flush
