@@ -100,30 +100,12 @@ if {$view eq "lib"} {
 if {$view eq "sdc"} {
     set sdc_file constraints/${design_name}_$suffix.sdc
 
-    # With scan_en held at 1, OpenSTA passes no clock edge through a clock
-    # gate, so the port budgets' reference pin (at_mean_arrival) would leave
-    # out every gated register, as the sign-off command does not. While the
-    # SDC is read, the constant sits on the SE pins of the scan registers
-    # instead, as in the ECO round's shift session, and goes back on the
-    # port before the view is written.
-    set scan_enables [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "lib_pin_name == SE"]
-    set scan_en_values {}
-    rename set_case_analysis sdc_set_case_analysis
-    proc set_case_analysis {value objects} {
-        if {[llength $objects] == 1 && [get_full_name $objects] eq "scan_en" && $value == 1} {
-            lappend ::scan_en_values $value
-            sdc_set_case_analysis $value $::scan_enables
-        } else {
-            sdc_set_case_analysis $value $objects
-        }
-    }
+    # The port budgets count from the reference pin that this session
+    # resolves with scan_en held at 1, which leaves out the gated registers
+    # and differs from the sign-off command's in shift. The sign-off's pin
+    # lies behind a clock gate, which a plain OpenSTA session leaves
+    # unclocked in shift, so the view would lose its port budgets there.
     read_built_timing
-    rename set_case_analysis {}
-    rename sdc_set_case_analysis set_case_analysis
-    if {[llength $scan_en_values] > 0} {
-        unset_case_analysis $scan_enables
-        set_case_analysis [lindex $scan_en_values end] [get_ports scan_en]
-    }
     write_sdc -no_timestamp -digits 3 $::env(FLOW_OUTPUT)
 
     # write_sdc lists the macro derates in hash order. They are sorted, so
