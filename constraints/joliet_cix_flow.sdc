@@ -50,9 +50,11 @@ source constraints/crossings_clocks.tcl
 source constraints/crossings_ports.tcl
 source constraints/crossings_scan.tcl
 
-# scan_en fans out to every scan flop and to the OCC control synchronizers. It
-# keeps the bound of a shift path, one tclk period with its 4.0 ns budget.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en]
+# scan_en fans out to every scan flop and to the OCC control synchronizers.
+# The tester changes it while tclk is low, up to the 4.0 ns budget after the
+# fall, so it must reach every load within the 1.0 ns left before the next
+# rise. The bound counts from the rising edge, as the input delay does.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_en]
 
 # Every sign-off mode holds scan_en by case analysis. The tester changes it
 # only while tclk is low, half a tclk period from any tclk edge, and here tclk

@@ -126,8 +126,10 @@ now carries.
   the estimated core to 237 x 148 um.
 * A 10 um channel has about 470 vertical tracks for 534 pin nets, so some nets
   cross the macros on M6 and M7.
-* Static IR drop in the single M4 supply strip of a macro closes only with M5
-  straps at about 2 um pitch over the macros.
+* Static IR drop in the M4 supply strips of a macro was estimated to need M5
+  straps at about 2 um pitch over the macros. The estimate took one strip per
+  rail, where the kit gives a RAM 110, and with those the drop along a strip
+  stays well under 1 mV at the core pitch too (specification section 7.9).
 
 
 3 Found Sound

@@ -54,11 +54,14 @@ so nothing of the block reaches beyond the die.
 1.2 Layers
 ----------
 
-Signals use M1 to M7. The power grid uses M1 and M2 rails, M5 and M6 straps
-and one narrow M4 supply strip per rail on each macro, with M8 and M9 for
-power only. The abstract obstructs M1 to M9 and the implant layers over the
-whole block from y = 0 to y = 149.864 um, so the chip routes nothing across
-the block below the Pad layer. V9 and the Pad layer are free above it.
+Signals use M1 to M7. The power grid uses M1 and M2 rails, M5, M6 and M7
+straps, and M8 and M9 for power only. Over the macros, M5 straps at 2.16 um
+cross the macros' own M4 supply strips. The abstract obstructs M1 to M9 and
+the implant layers over the whole block from y = 0 to y = 149.843 um, so the
+chip routes nothing across the block below the Pad layer. V9 and the Pad
+layer are free above it. The top of the obstruction follows the highest
+routed shape, so its figure can move by some tens of nanometres from one
+run to the next.
 
 1.3 Abutment
 ------------
@@ -66,8 +69,8 @@ the block below the Pad layer. V9 and the Pad layer are free above it.
 The pins sit on the west, east and south edges and reach at most 0.2 um into
 the block. On these three edges a neighbour must leave a channel wide enough
 for the chip wires to the pins (section 2.1). The north edge carries no pin,
-and the block holds no shape within 0.526 um of it, so a neighbour can abut
-there under its own spacing rules.
+and the block holds no shape within 0.547 um of it (R011's abstract), so a
+neighbour can abut there under its own spacing rules.
 
 
 2 Pins and Port Budgets
@@ -270,7 +273,8 @@ total                                               80.5 mW
 
 The macro power is counted as the sum of the kit views' own figures and the
 specification's allowance, 67.5 mW in all. The flow's own analysis, at
-default activity and without the allowance, gives 37.3 mW.
+its default activity and with the allowance in place of the kit views'
+macro power, gives 37.3 mW, of which 32.0 mW is the allowance.
 
 5.3 Static IR Drop
 ------------------
@@ -344,8 +348,9 @@ desc, resp, m_axis, AHB inputs   setup and hold to their clock
 outputs                          clock-to-output tables over the load
 clk_core, clk_line, hclk         minimum and maximum clock tree path
 rst_core_n, rst_line_n           setup to each domain's clock, from their bound
-scan_in, scan_en, test_occ       setup to the functional clocks
-test_mode, tclk, htrans[0]       none
+scan_in, test_occ                setup to the functional clocks
+scan_en, test_mode               none
+tclk, htrans[0]                  none
 ===============================  ================================================
 
 The maximum clock tree path at SS is 318.9 ps for clk_core, 196.0 ps for
@@ -360,8 +365,8 @@ The model describes func only. Shift and capture, and every tclk path, are
 timed on the block's netlist with their own SDC views. Paths through the
 macros rest on their typical-only views, which every corner reads under a 10%
 derate, so the figures of every corner are estimates there. The model holds
-no hold arc for the resets, scan_in, scan_en and the OCC programming inputs.
-The resets have none because their hold is cut. Paths that stay inside the
+no hold arc for the resets and scan_in, whose hold is cut in func, and no
+arc at all for scan_en and test_mode, which func holds constant. Paths that stay inside the
 block are not in the model, and the block's own sign-off covers them.
 
 6.4 Read-Back
@@ -507,7 +512,9 @@ output low until scan_en rises. The other OCC passes nothing.
 -------------------
 
 The tester drives each pattern as listed below. test_mode, scan_en and the
-test_occ inputs change only while tclk is low.
+test_occ inputs change only while tclk is low, and at most 4.0 ns after its
+fall, so that scan_en reaches every scan flop and clock gate in the 1.0 ns
+left before the next rise (section 7.5).
 
 ====  ==============================================================
 Step  Action

@@ -454,7 +454,9 @@ each OCC.
 
 The OCCs rely on the tester protocol below.
 
-#. test_mode, scan_en and the test_occ inputs change only while tclk is low.
+#. test_mode, scan_en and the test_occ inputs change only while tclk is low,
+   and at most 4.0 ns after its fall. scan_en must then reach every scan flop
+   and clock gate within the 1.0 ns left before the next rise.
    The test_occ inputs stay static from the start of a shift until the end of
    the capture that follows it.
 #. At most one of test_occ_core and test_occ_line is set in a pattern.
@@ -588,19 +590,22 @@ registers at the east end.
 
 The pins follow the data flow, as listed below.
 
-=====================  =====  ========  ============================================
+=====================  =====  ========  ===================================================
 Interface              Edge   Layers    Placement
-=====================  =====  ========  ============================================
+=====================  =====  ========  ===================================================
 descriptor, response   west   M4, M6    below the macro band
 egress                 east   M4, M6    below the macro band
-AHB-Lite, resets       south  M5, M7    south-west
-clocks                 south  M5, M7    near the middle of their domains
-test and scan          south  M5, M7    along the south edge
-=====================  =====  ========  ============================================
+AHB-Lite               south  M5, M7    0.12 to 0.40 of the width from the west
+rst_line_n             south  M5, M7    0.03 to 0.09, beside clk_line
+rst_core_n, test       south  M5, M7    0.44 to 0.58, beside clk_core and tclk
+clocks                 south  M5        clk_line 0.06, hclk 0.25, clk_core 0.50, tclk 0.52
+scan_in, scan_out      south  M7        one pair every sixteenth of the width
+=====================  =====  ========  ===================================================
 
-Signals route on M1 to M7. The power grid uses M1 and M2 rails, M5 and M6
-straps, and M8 and M9 for power only. Each macro has one narrow M4 supply
-strip per rail, so M5 straps cross the macros at about 2 um pitch.
+Signals route on M1 to M7. The power grid uses M1 and M2 rails, M5, M6 and
+M7 straps, and M8 and M9 for power only (section 7.9). Each macro brings its
+supply on thin horizontal M4 strips, 110 a rail on a RAM and 19 or 20 on a
+FIFO macro, which M5 straps at 2.16 um cross.
 
 6.4 Clock Trees
 ---------------
@@ -624,8 +629,13 @@ of its registers, so that gated and free registers see the same number of
 stages. A cluster holds at most 16 registers within 20 um on either axis, and it is
 formed by halving the register set at its median until both bounds hold.
 Registers behind no clock gate are clustered the same way, and each cluster
-gets a leaf buffer at its centre. The two macro clock pins of a channel share
-a leaf buffer at the top of the channel. The macro leaves stand at the far end
+gets a leaf buffer at its centre. The macro clock pins are halved the same
+way into clusters of at most two within 15 um, each with a leaf buffer at the
+centre of its pins. The halving keeps two of the five RAM channel pairs
+together, so clk_core has 10 macro leaves, and the six RAMs on a leaf of
+their own arrive about 20 ps before the paired ones, inside the register
+window. A leaf for each channel pair was tried in run R015 and widened the
+spread, so it was not kept. The macro leaves stand at the far end
 of their channels, so they get a trunk of their own, one level shorter than
 the register trunk, which joins at the root buffer.
 
@@ -645,7 +655,7 @@ root gate       OCC output gate, u_hclk_mux  in its OCC or mux         root buff
 root buffer     BUFx24                       next to the root gate     top cells of both trunks
 trunk           BUFx12                       centre of its loads       at most 8 trunk or leaf cells
 register leaf   ICGx4 clone or BUFx8         centre of its cluster     at most 16 registers within 20 um
-macro leaf      BUFx16f                      top of the macro channel  the two macro clock pins
+macro leaf      BUFx16f                      centre of its pins        one or two macro clock pins
 ==============  ===========================  ========================  =================================
 
 The tree is then trimmed by sizing on placement parasitics, level by level
@@ -763,6 +773,78 @@ About 8,100 scan flops over 16 chains give about 510 flops per chain, against
 700. Each chain stays in one domain, and the chains are balanced within each
 domain. The OCC registers and the reset synchronizer flops are not in the
 chains.
+
+
+7.9 Power Grid
+--------------
+
+The grid runs from the M9 block pins down to the cell rails, with one VSS and
+VDD pair per pitch on each layer, as listed below. The share of tracks counts
+the pair with half a wire and one spacing on each side.
+
+=============  ==========  =========  =========  ===========  =============
+Layer          Direction   Width, um  Pitch, um  Spacing, um  Tracks taken
+=============  ==========  =========  =========  ===========  =============
+M1, M2 rails   horizontal  0.018      0.54       0.252        cell rows
+M5             vertical    0.120      5.40       0.072        7.1%
+M5 on macros   vertical    0.120      2.16       0.072        17.8%
+M6             horizontal  0.288      5.40       0.096        14.2%
+M7             vertical    0.544      21.60      0.480        7.7%
+M8, M9         both        1.600      21.60      1.600        23.0%, power
+=============  ==========  =========  =========  ===========  =============
+
+Each strap is taken as fed at both ends by the level above, so a load of i
+per um on a strap of r per um drops i x r x L^2 / 8, with L the pitch of the
+feeding level, at TT and 0.7 V as in sign-off. In run R011 the logic band
+draws 1.11 uA/um2 (15.96 mA on 14,355 um2). The FIFO macros draw the most
+per area. The low one takes 4.71 mW from its kit view (two clocks at 2.69 pJ
+a cycle, and leakage) and 1 mW of allowance, 8.15 mA on 234 um2, or
+24 uW/um2 against 4.0 uW/um2 for a RAM. Its current enters M5 through 19 M4
+strips and 4 macro straps, and M6 at 20 crossings, and runs along 5 M6 straps
+to the M7 straps at x = 4.1 and 25.7 um as a point load between two feeds.
+The estimates are compared below with the drop along the measured current
+path to the worst point (VDD, run R011).
+
+=====================  ==========  ========  ==============
+Level                  Logic band  FIFO      FIFO, R011
+                       est., mV    est., mV  measured, mV
+=====================  ==========  ========  ==============
+rails, V1 to V4        0.13        none      none
+M4 strips and V4       none        0.79      4.28
+M5 and V5              0.08        1.32      1.72
+M6 and V6              0.46        8.83      7.91
+M7 and V7              1.03        2.80      1.03
+M8 and V8              0.35        1.48      2.84
+sum                    2.05        15.22     17.77
+=====================  ==========  ========  ==============
+
+The band's 1.84 mV on M6 to M8 adds to the FIFO, for 17.1 mV against the
+17.8 mV (2.54%) on VDD and 16.1 mV (2.30%) on VSS of run R011, both on the low
+FIFO, which stands farther from the M7 strap than the high one. Most of the
+difference lies at M4, because the analysis ties each macro as one node to
+the middle of every strip, so the strip current flows to one point and drops
+3.3 mV instead of 0.16 mV. The M6 and M7 shares depend on the row. In run
+R011 the VDD M6 strap at y = 29.0 um rises from 5.0 mV at the M7 strap to
+14.4 mV at x = 18.1 um, and that M7 strap from 3.0 mV at its M8 strap to
+11.6 mV midway to the next. On VSS, M7 takes 6.9 mV. M8 takes more than
+estimated because up to 6.7 mA crosses 1.2 um of it from the M9 strap. The
+logic band measures 1.5 mV (median) and 7.1 mV at the east edge, where the M6
+straps run 16 um past the last M7 strap. The RAMs stand at 3.7 to 4.9 mV.
+
+The drop does not set the M5 and M6 pitches. At 5.4 um (20 rows) the rails
+and M5 lose under 0.2 mV, and the value was chosen. The M6 and M7 drops grow
+with their pitch, against 14.2% and 7.7% of their tracks. The 21.6 um pitch
+of M7 to M9 and the width of M8 and M9 were chosen. The macro straps are not
+needed by the M4 strips, since a RAM strip carries 39 uA at 3 mW and drops
+0.04 mV at the 5.4 um pitch. They carry the macro's whole current into M5.
+On a FIFO the four straps drop 1.0 mV, where two at the core pitch would drop
+2.0 mV and double the V4 drop to 1.3 mV.
+
+The estimate leaves out the chip grid above M9, which sign-off holds ideal,
+the denser ends of the logic band (4.3 uA/um2 in 10.8 um tiles of run R011),
+the one-sided feed at the east edge, via cut counts, the macros' own grids,
+and dynamic drop. The macro power rests on typical-only views and is an
+estimate.
 
 
 8 Reference Model and Vectors

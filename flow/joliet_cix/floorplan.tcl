@@ -70,8 +70,10 @@ puts [format "Macro band %.2f um wide at y %.2f, %.2f um left at its east end" \
     [expr {$band_x1 - $core_x0}] $band_y [expr {$core_x1 - $band_x1}]]
 
 # Descriptor FIFO at the line/core boundary, back to back in the middle of
-# the logic band: the west macro's pins face the line side, the east one's
-# the core side
+# the logic band, the west macro's pin edge facing the line side and the east
+# one's the core side. Each macro carries both of its ports on that edge, so
+# the read nets of the west macro and the write nets of the east one run
+# round the pair.
 set fifo_x      [snap [expr {$core_x0 + 14.0}] $site_width $core_x0]
 set fifo_y      [expr {round(($core_y0 + ($band_y - $core_y0 - 28.0) / 2) / $macro_step) * $macro_step}]
 set fifo_east_x [snap [expr {$fifo_x + 8.36 + $pair_gap}] $site_width $core_x0]
@@ -208,9 +210,10 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Each macro supply is a set of thin horizontal M4 strips. M5 straps at
-# 2.16 um cross all of them, where the core pitch would leave a drop of about
-# 13 mV along each strip.
+# Each macro supply is a set of thin horizontal M4 strips, 110 a rail on a
+# RAM and 19 or 20 on a FIFO macro. The strips would lose under 0.1 mV at the
+# core pitch, but the M5 straps at 2.16 um also take the macro's whole
+# current up, and on a FIFO macro they halve that drop to about 1 mV.
 #
 # The grid keeps half a halo below each macro. Macros stand on the 2.16 um
 # grid and the halo is four rows, so the last rail under every macro is VSS,

@@ -103,6 +103,14 @@ set scan_chain_count   16
 set scan_chain_limit   700
 set async_input_ports  {rst_core_n rst_line_n hresetn}
 
+# scan_en tree of repair_design, spans in um
+set enable_leaf_buffer  BUFx4f_ASAP7_75t_R
+set enable_trunk_buffer BUFx8_ASAP7_75t_R
+set enable_leaf_count   24
+set enable_leaf_span    30.0
+set enable_fanout       8
+set enable_spans        {60.0 120.0 1000.0}
+
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------

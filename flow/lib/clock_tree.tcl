@@ -337,7 +337,7 @@ proc build_domain_tree {port root_gate} {
         }
     }
 
-    # Macro clock pins, the two of a channel together
+    # Macro clock pins, at most two a leaf
     set items {}
     foreach iterm $macro {
         lassign [pin_centre $iterm] x y

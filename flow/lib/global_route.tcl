@@ -17,8 +17,10 @@ set stage [file rootname $::env(FLOW_OUTPUT)]
 # Layers
 # ------------------------------------------------------------------------------
 
-# M1 carries the cell pins and the rails, so signals route from M2. Clocks
-# keep to M4 and above, where the wires are wider.
+# M1 carries the cell pins and the rails, so signals route from M2. The
+# clock range of M4 and above binds the root and trunk nets only. The router
+# takes the leaf and clock-gate nets, the clock nets with register loads, as
+# signals, so they run mostly on M2 and M3.
 set top_signal_layer [lindex $signal_layers 1]
 set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
 

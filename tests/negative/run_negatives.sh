@@ -15,7 +15,7 @@ netlist=${NEGATIVE_NETLIST:-$root/build/joliet_cix/1_synth/joliet_cix.v}
 final_db=${NEGATIVE_FINAL_DB:-$root/build/joliet_cix/final/joliet_cix.odb}
 final_spef=${NEGATIVE_FINAL_SPEF:-}
 final_log=${NEGATIVE_FINAL_LOG:-${final_db%.odb}.log}
-cases=${NEGATIVE_CASES:-"occ slvt floorplan route_layers scan reset_x clock c_loop ir port_slack readback clock_routes"}
+cases=${NEGATIVE_CASES:-"occ slvt floorplan route_layers scan reset_x clock c_loop ir port_slack readback clock_routes scan_enable"}
 
 # The checks source the flow settings by relative path
 cd "$root"
@@ -280,6 +280,23 @@ check_clock_routes() {
 
 verdict_clock_routes='^FAIL  clock routes: '
 cause_clock_routes='1 of [0-9]+ tree nets have no routed wire, the first clock_trunk_[0-9]+_[0-9]+_clk_core_macro_net'
+
+# -----------------------------------------------------------------------------
+# Scan enable delay
+# -----------------------------------------------------------------------------
+
+prepare_scan_enable() {
+    require "$final_db" || return 1
+    NEGATIVE_INPUT=$final_db NEGATIVE_OUTPUT=$1/enable.odb openroad_run "$here/enable_chain.tcl"
+}
+
+# The delay cells have no extracted parasitics, only their cell delays
+check_scan_enable() {
+    ENABLE_DB=$1/enable.odb ENABLE_SPEF=${final_db%.odb}.spef openroad_run scripts/scan_enable_report.tcl
+}
+
+verdict_scan_enable='^FAIL  scan enable: '
+cause_scan_enable='^FAIL  scan enable: [0-9]+ SE pins, latest [0-9.]+ ps at '
 
 # =============================================================================
 # Runs
