@@ -144,6 +144,7 @@ signoff: $(FINAL_GDS) $(VIEWS) $(FINAL_DIR)/$(FLOW_DESIGN).v
 	openroad -no_init -no_splash -exit scripts/slvt_share.tcl || status=1; \
 	openroad -no_init -no_splash -exit scripts/c_loop_report.tcl || status=1; \
 	openroad -no_init -no_splash -exit scripts/scan_enable_report.tcl || status=1; \
+	openroad -no_init -no_splash -exit scripts/occ_gating_report.tcl || status=1; \
 	openroad -no_init -no_splash -exit scripts/hold_buffer_report.tcl || status=1; \
 	openroad -no_init -no_splash -exit scripts/cell_report.tcl || status=1; \
 	openroad -no_init -no_splash -exit scripts/clock_picture.tcl || status=1; \

@@ -9,7 +9,7 @@ NEGATIVE_CHAINS       ?= build/joliet_cix/3_place/scan_chains.rpt
 NEGATIVE_NETLIST      ?= build/joliet_cix/1_synth/joliet_cix.v
 NEGATIVE_FINAL_DB     ?= build/joliet_cix/final/joliet_cix.odb
 NEGATIVE_FINAL_LOG    ?= build/joliet_cix/final/joliet_cix.log
-NEGATIVE_CASES        ?= occ slvt floorplan route_layers scan reset_x clock c_loop ir port_slack readback clock_routes scan_enable
+NEGATIVE_CASES        ?= occ slvt floorplan route_layers scan reset_x clock c_loop ir port_slack readback clock_routes scan_enable occ_gating
 
 # Left empty, the bad clock database is extracted again. A SPEF named here,
 # such as the final one, is read as it is.

@@ -15,7 +15,7 @@ netlist=${NEGATIVE_NETLIST:-$root/build/joliet_cix/1_synth/joliet_cix.v}
 final_db=${NEGATIVE_FINAL_DB:-$root/build/joliet_cix/final/joliet_cix.odb}
 final_spef=${NEGATIVE_FINAL_SPEF:-}
 final_log=${NEGATIVE_FINAL_LOG:-${final_db%.odb}.log}
-cases=${NEGATIVE_CASES:-"occ slvt floorplan route_layers scan reset_x clock c_loop ir port_slack readback clock_routes scan_enable"}
+cases=${NEGATIVE_CASES:-"occ slvt floorplan route_layers scan reset_x clock c_loop ir port_slack readback clock_routes scan_enable occ_gating"}
 
 # The checks source the flow settings by relative path
 cd "$root"
@@ -297,6 +297,22 @@ check_scan_enable() {
 
 verdict_scan_enable='^FAIL  scan enable: '
 cause_scan_enable='^FAIL  scan enable: [0-9]+ SE pins, latest [0-9.]+ ps at '
+
+# -----------------------------------------------------------------------------
+# OCC enable at the output gate
+# -----------------------------------------------------------------------------
+
+prepare_occ_gating() {
+    require "$final_db" || return 1
+    NEGATIVE_INPUT=$final_db NEGATIVE_OUTPUT=$1/occ_enable_late.odb openroad_run "$here/occ_enable_late.tcl"
+}
+
+check_occ_gating() {
+    OCC_DB=$1/occ_enable_late.odb OCC_SPEF=${final_db%.odb}.spef openroad_run scripts/occ_gating_report.tcl
+}
+
+verdict_occ_gating='^occ_gating: [0-9]+ failed'
+cause_occ_gating='^FAIL  u_occ_core +SS .*setup slack -'
 
 # =============================================================================
 # Runs
