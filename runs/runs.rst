@@ -31,6 +31,7 @@ R011   f834836  sign-off        +39.6   0      +9.7   0         0    3,731      
 R012   82141a7  tree (stopped)  --      --     --     --        --   7,954      35,131.4 (6,427.0)  r012_tree_shift_hold.rst
 R013   0affd63  sign-off        +39.6   0      +9.7   0         0    3,731      35,131.4 (6,060.5)  r013_clean_rebuild.rst
 R014   a474056  sign-off        +39.6   0      +9.7   0         0    3,731      35,131.4 (6,060.5)  r014_clean_rebuild.rst
+R015   a163883  sign-off        +39.6   0      +9.7   0         0    3,731      35,131.4 (6,060.5)  r015_views_and_trials.rst
 =====  =======  ==============  ======  =====  =====  ========  ===  =========  ==================  =========================
 
 R012 ran commit 82141a7 with one change to ``flow/lib/test_hold.tcl`` that
@@ -41,6 +42,8 @@ R013 is ``make signoff`` from a clean checkout with R011's flow and repeats
 R011's databases byte for byte; its record also holds three single-stage
 trials on R010's databases that changed nothing in the flow. R014 repeats
 R013 with the lock check run, and its record holds a fourth trial, stopped.
+R015 reran the views and the sign-off command on R014's final database, and
+its record holds two trials to global route, one of which went into the flow.
 
 RTL Freeze
 ----------

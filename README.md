@@ -68,10 +68,9 @@ hold while the port is idle (interface section 4.1).
 
 ## Known weaknesses
 
-- Hold in shift at FF passes by 6.7 ps in R014 (scan_in[11] to
-  `u_egress_packer.u_eviction_queue.record_data[118]_reg/SI`), the least
+- Hold in shift at FF passes by R016_SHIFT_FF ps in R016, the least
   margin of any mode and corner. The ECO round repairs to 10 ps before its
-  buffers are routed; routing them cost up to 3.3 ps.
+  buffers are routed, and routing them costs a few picoseconds.
 - The tree stage's shift hold repair (`flow/lib/test_hold.tcl`) times shift
   with scan_en held at 1, so OpenSTA leaves every register behind a clock
   gate untimed there and the port budgets count from a reference pin 8.5 ps
@@ -81,17 +80,21 @@ hold while the port is idle (interface section 4.1).
   margin on placement parasitics it inserted 7,954 hold buffers instead of
   1,193, where the routed block needed 192 more, so the tree stage was not
   changed (`runs/r012_tree_shift_hold.rst`).
-- Every ECO round so far met DRT-1231 on the D pin of
-  `u_egress_packer.u_eviction_queue.even_record[0][13]_reg`, a register
-  that no ECO move touches. The round retries with that net unrouted. A
-  trial in R013 met the same error at another thread count and with the
-  fill placed before routing; the cause in the router is not known.
+- The shift SDC view counts its port budgets from the reference pin that its
+  own session resolves with scan_en held at 1, 14.2 ps of hold at SS away
+  from the sign-off command's pin in R011. The sign-off's pin lies behind a
+  clock gate, which a plain OpenSTA session leaves unclocked in shift, so a
+  view with that pin lost its port budgets on read-back (R015).
+- Every ECO round so far met DRT-1231 on the D pin of a register that no
+  ECO move touches. The round retries with that net unrouted. A trial in
+  R013 met the same error at another thread count and with the fill placed
+  before routing; the cause in the router is not known.
 - The clock tree is built and trimmed on placement estimates, which take
   every clock net on M5, while the routed leaf nets run about three
   quarters of their length on M2 and M3 (`make clock-routes`). The spread
-  of clk_core grows from 44.1 ps there to 63.3 ps at global route. Three
-  attempts to balance on global-route parasitics or a closer estimate were
-  worse: a trim at global route (R007, and in R013 within incremental
+  of clk_core grows from 34.5 ps there to 56.3 ps at global route in R016.
+  Three attempts to balance on global-route parasitics or a closer estimate
+  were worse: a trim at global route (R007, and in R013 within incremental
   routing) stopped the next repair with EST-0104 and widened the spread, and
   an estimate on M3 nearly tripled the tree stage's hold buffers and cost
   54 ps of setup (`runs/r013_clean_rebuild.rst`). The flow only reports the
@@ -101,6 +104,29 @@ hold while the port is idle (interface section 4.1).
   routing about four times slower, and was stopped before extraction
   (`runs/r014_clean_rebuild.rst`). The trunk keeps the default rule; the
   sign-off timing has no crosstalk analysis that would show its benefit.
+- Only two of the five RAM channel pairs share a clock leaf, so six RAM
+  clock pins arrive about 20 ps before the paired ones, inside the register
+  window. One leaf per pair widened the clk_core spread past the insertion
+  limit at global route (R015, trial 1).
+- Each descriptor FIFO macro carries both of its ports on one edge, and the
+  two stand back to back, so the read nets of the west macro and the write
+  nets of the east one run round the pair.
+- The scan_en tree is built before the clock tree stage, which adds the
+  clock gate clones on the leaf nets of their original gates, so the
+  farthest scan_en loads are clones (R016_SE_PIN, R016_SE ps of the
+  1.0 ns).
+- The reset port bound of 1.12 ns ends at the set pins of the reset
+  synchronizers, because OpenSTA leaves the preset and clear arcs off. A
+  probe with those arcs on found the assertion reaching `evict_room_reg`
+  31 ps after one core period (R014), which the 16-cycle minimum reset
+  absorbs. The Gray pointer bound of the core-to-line crossing equals the
+  launching period, with no bus-skew check (measured pointer delays 128 to
+  213 ps). hresetn is timed as synchronous on both edges, so an asynchronous
+  assertion from the fabric is untimed. The test-mode reset bypass is timed
+  in the sign-off command's capture mode only (+267 ps), not by the flow.
+- `scripts/occ_gating_report.tcl` checks the OCC enables against the fast
+  clocks in func only. Capture, the tclk side of the output gate and the
+  pulse width at its output are not checked.
 - The command's DRC samples 77 of the die's 384 windows, and LVS is
   connectivity only, because the kit has no LVS deck.
 
