@@ -67,7 +67,7 @@ $(EXTRACT_DB): $(call stamps,$(ROUTED_DB) $(POST_PLACE_INPUTS) $(FLOW_LIB)/finis
 
 $(ECO_DB): $(call stamps,$(EXTRACT_DB) $(POST_PLACE_INPUTS) constraints/$(FLOW_DESIGN)_shift.sdc \
                    $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/eco_nets.tcl $(FLOW_LIB)/eco_shift.tcl \
-                   $(FLOW_LIB)/eco_route.tcl flow/$(FLOW_DESIGN)/eco.tcl)
+                   $(FLOW_LIB)/eco_clock_slew.tcl $(FLOW_LIB)/eco_route.tcl flow/$(FLOW_DESIGN)/eco.tcl)
 	$(call run_stage,eco,$(EXTRACT_DB),$@)
 
 $(FINAL_DB): $(call stamps,$(ECO_DB) $(POST_PLACE_INPUTS) $(FLOW_LIB)/finish.tcl)

@@ -10,6 +10,23 @@ source $block_dir/clock.tcl
 set stage [file rootname $::env(FLOW_OUTPUT)]
 
 # ------------------------------------------------------------------------------
+# Clock slew at TT
+# ------------------------------------------------------------------------------
+
+# The clock slew limit binds at TT, which the repair sessions do not load, so
+# a session of its own lists the clock drivers to size up
+set ::env(ECO_CLOCK_DRIVERS) ${stage}_clock_drivers.txt
+if {[catch {
+    exec openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) \
+        flow/lib/eco_clock_slew.tcl >& ${stage}_clock_slew.log
+}]} {
+    utl::error FLW 99 "The clock slew session of the ECO round failed, see ${stage}_clock_slew.log."
+}
+set handle [open $::env(ECO_CLOCK_DRIVERS) r]
+set clock_drivers [split [string trim [read $handle]] \n]
+close $handle
+
+# ------------------------------------------------------------------------------
 # Hold in shift
 # ------------------------------------------------------------------------------
 
@@ -78,6 +95,28 @@ foreach name $shift_nets {
     }
     $iterm disconnect
     $iterm connect $net
+}
+
+# Clock drivers one step up their ladder
+foreach name $clock_drivers {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        utl::error FLW 88 "Clock driver $name is not in the database."
+    }
+    set master [[$inst getMaster] getName]
+    set next ""
+    foreach ladder $trim_ladders {
+        set index [lsearch -exact $ladder $master]
+        if {$index >= 0} {
+            set next [lindex $ladder [expr {$index + 1}]]
+        }
+    }
+    if {$next eq ""} {
+        utl::warn FLW 89 "Clock driver $name ($master) has no larger size in its ladder."
+        continue
+    }
+    replace_cell [get_cells $name] $next
+    puts "Clock driver $name: $master to $next"
 }
 
 source $block_dir/eco.tcl
