@@ -14,14 +14,16 @@ bus, the clocks, the resets and the test controller meet it on the south
 edge. Its function, ports and registers are given in the Joliet-CIX
 Specification and the Joliet-CIX Interface.
 
-The block is signed off by run R014: one ``make signoff`` at commit a474056
-from a clean checkout, which ended in SIGNOFF PASS, as run R013 at commit
-0affd63 did before it. Their flow is that of run R011 (commit f834836), and
-both repeated R011's final database, netlist and layout byte for byte and
-every figure of R011's sign-off run, so the figures below, measured on
-R011, hold for R013 and R014 unchanged. Every measured figure
-names its run. Figures that rest on the typical-only SRAM views are
-estimates.
+The hand-off views and the sign-off are those of run R016, which rebuilt
+the block from a clean checkout with scan_en driven by a buffered tree
+(commit 665ec91), and whose ECO round and later stages ran again after the
+clock slew step of commit 237c8bd. Its sign-off figures stand in the README
+and in its run record. The tables below were measured on run R011, the
+flow that R013 and R014 repeated byte for byte, and were not measured again
+on R016. Placement, routing and timing differ between the two, so a figure
+of R011 below is an example of the block and not a limit. The outline, the
+pins, the budgets and the grid are the same. Figures that rest on the
+typical-only SRAM views are estimates.
 
 
 1 Outline and Placement

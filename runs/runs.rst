@@ -32,6 +32,7 @@ R012   82141a7  tree (stopped)  --      --     --     --        --   7,954      
 R013   0affd63  sign-off        +39.6   0      +9.7   0         0    3,731      35,131.4 (6,060.5)  r013_clean_rebuild.rst
 R014   a474056  sign-off        +39.6   0      +9.7   0         0    3,731      35,131.4 (6,060.5)  r014_clean_rebuild.rst
 R015   a163883  sign-off        +39.6   0      +9.7   0         0    3,731      35,131.4 (6,060.5)  r015_views_and_trials.rst
+R016   50452c2  sign-off        +19.2   0      +9.3   0         0    3,624      35,131.4 (5,999.8)  r016_scan_enable_tree.rst
 =====  =======  ==============  ======  =====  =====  ========  ===  =========  ==================  =========================
 
 R012 ran commit 82141a7 with one change to ``flow/lib/test_hold.tcl`` that
@@ -44,6 +45,8 @@ trials on R010's databases that changed nothing in the flow. R014 repeats
 R013 with the lock check run, and its record holds a fourth trial, stopped.
 R015 reran the views and the sign-off command on R014's final database, and
 its record holds two trials to global route, one of which went into the flow.
+R016 built that flow from a clean checkout, and its ECO round and later
+stages ran again after a clock slew step was added.
 
 RTL Freeze
 ----------

@@ -8,22 +8,19 @@ pages and evicted flow heads to the storage DMA on a 256-bit AXI4-Stream. It is
 built flat in ASAP7 for clk_core at 1.12 ns (SS, 0.63 V, 100 C) with 12 SRAM
 macros, full scan and two on-chip clock controllers.
 
-<img src="runs/r011_routed.png" width="480" alt="Routed Joliet-CIX, run R011, repeated by R013 and R014">
+<img src="runs/r016_routed.png" width="480" alt="Routed Joliet-CIX, run R016">
 
-Run R014 is the signed-off block: one `make signoff` at commit a474056,
-from a clean checkout and an empty build folder, ran the flow from synthesis
-to the hand-off views and ended in **SIGNOFF PASS** (30 passed, the lock
-check among them), with `signoff/pending` empty and every own script
-passing (`runs/r014_clean_rebuild.rst`). Run R013 did the same at commit
-0affd63 in 1 hour 37 minutes (`runs/r013_clean_rebuild.rst`). Their flow is
-that of run R011 (commit f834836), and both repeated R011's routed, ECO and
-final databases byte for byte, so R011's record, pictures and figures
-describe them as well. R011's one change was in the ECO round: its shift
-hold repair takes the port budgets' reference pin with every register
-clocked, as the sign-off command does, which raised the least hold margin
-of the block from 2.9 to 6.7 ps (`runs/r011_shift_reference.rst`). `signoff
-run signoff/joliet_cix.toml --release` on R011's database also ends in
-SIGNOFF PASS (record 20 of 20), and that release is tagged v1.1.
+Run R016 is the signed-off block. It built the flow of commit 665ec91, which
+drives scan_en through a buffered tree within the tester's 1.0 ns, from a
+clean checkout and an empty build folder. Its first sign-off failed on clock
+slew at TT at two register pins, so the ECO round gained a clock slew step
+(commit 237c8bd), and the ECO round, final database and views ran again in
+the same folder. `make signoff` at commit 50452c2 then ended in **SIGNOFF
+PASS** (29 passed), with `signoff/pending` empty and every own script
+passing (`runs/r016_scan_enable_tree.rst`); `signoff lock` gives LOCK PASS.
+R016 is therefore not one run from a clean checkout, as R013 and R014 were
+for the earlier flow (`runs/r014_clean_rebuild.rst`). The release tagged
+v1.1 is R011's database.
 
 ## RTL freeze
 
@@ -36,27 +33,28 @@ outline.
 ## Targets and results
 
 Each measured figure names the run and commit that produced it. Sign-off
-figures come from `signoff run signoff/joliet_cix.toml` in R014, which gave
-every figure of R011 and R013 again.
+figures come from `signoff run signoff/joliet_cix.toml` in R016.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| clk_core setup at SS, routed, sign-off | 1.12 ns | +39.6 ps in func and capture (+229.8 at TT, +304.8 at FF) | R014, a474056 |
-| Hold at SS, TT, FF, sign-off | 0 ps | func and capture +34.1, +20.6, +9.7 ps; shift +34.1, +20.6, +6.7 ps | R014, a474056 |
-| Removal and output hold in shift | 0 ps | met at every corner | R014, a474056 |
-| Bucket loop (C stage) at SS, routed | 1.12 ns | +62.4 ps slack (`scripts/c_loop_report.tcl`) | R014, a474056 |
-| Core cycles per descriptor, random flows | at most 1.5 | 1.206 (bench `+test=workload`) | R014, a474056 |
-| FIFO read to response FIFO | at most 8 core cycles | 6 (RTL assertion on in every run) | R014, a474056 |
-| Placed cells | about 50,000 | 39,717: 34,482 logic, 906 clock, 3,731 hold, 598 port, and 5,498 taps | R014, a474056 |
-| Starting utilization, aspect | 56%, 1.6:1 | 55.95% after scan swap, 1.599 | R014, a474056 |
-| Skew, insertion (own script) | 80 ps, 350 ps | clk_core 65.2 ps and 328.2 ps at SS, clk_line 41.6 and 205.2, hclk 45.1 and 180.0 | R014, a474056 |
-| Clock slew at TT, SE slew at SS | 60 ps, 320 ps | 50.7 ps; every SE pin within the limit | R014, a474056 |
-| Chains | at most 700 flops, one domain each | 16 chains, 105 to 524 flops, all flushed on the final netlist | R014, a474056 |
-| SLVT share | at most 32% of cells | 2.7% | R014, a474056 |
-| Static IR drop, sign-off | 3% per rail | VDD 2.54%, VSS 2.30%, at 80.5 mW | R014, a474056 |
-| Static IR drop, flow analysis | 3% per rail | VDD 1.49%, VSS 1.57% | R014, a474056 |
-| Routing, DRC, LVS | clean | 0 router violations; DRC passes on the 77 of 384 windows that the command sampled; LVS (traced connectivity, no ASAP7 deck) passes | R014, a474056 |
-| Mutants caught, coverage | 26 of 30, 14 of 20; 90% lines and branches | 30 of 30, 19 of 20; 100% lines and branches (99.5% and 98.7% by the main bench alone) | R014, a474056 |
+| clk_core setup at SS, routed, sign-off | 1.12 ns | +19.2 ps in func and capture (+232.3 at TT, +308.4 at FF) | R016, 50452c2 |
+| Hold at SS, TT, FF, sign-off | 0 ps | func and capture +32.2, +19.2, +9.3 ps; shift +32.2, +17.8, +0.8 ps | R016, 50452c2 |
+| Removal and output hold in shift | 0 ps | met at every corner | R016, 50452c2 |
+| Bucket loop (C stage) at SS, routed | 1.12 ns | +59.3 ps slack (`scripts/c_loop_report.tcl`) | R016, 50452c2 |
+| scan_en to every SE pin at SS | 1.0 ns | 695.4 ps (`scripts/scan_enable_report.tcl`) | R016, 50452c2 |
+| OCC enable against the fast clock | 0 ps with the clock uncertainty | least +34.6 ps, hold at FF (`scripts/occ_gating_report.tcl`) | R016, 50452c2 |
+| Core cycles per descriptor, random flows | at most 1.5 | 1.206 (bench `+test=workload`) | R016, 50452c2 |
+| FIFO read to response FIFO | at most 8 core cycles | 6 (RTL assertion on in every run) | R016, 50452c2 |
+| Placed cells | about 50,000 | 39,814: 34,695 logic, 3,624 hold, 598 port, the rest clock buffers, and 5,498 taps | R016, 50452c2 |
+| Starting utilization, aspect | 56%, 1.6:1 | 55.95% after scan swap, 1.599 | R016, 50452c2 |
+| Skew, insertion (own script) | 80 ps, 350 ps | clk_core 57.3 ps and 322.6 ps at SS, clk_line 46.2 and 219.0, hclk 56.0 and 194.1 | R016, 50452c2 |
+| Clock slew at TT, SE slew at SS | 60 ps, 320 ps | every clock and SE pin within the limit | R016, 50452c2 |
+| Chains | at most 700 flops, one domain each | 16 chains, 105 to 524 flops, all flushed on the final netlist | R016, 50452c2 |
+| SLVT share | at most 32% of cells | 2.7% | R016, 50452c2 |
+| Static IR drop, sign-off | 3% per rail | VDD 2.54%, VSS 2.30%, at 80.3 mW | R016, 50452c2 |
+| Static IR drop, flow analysis | 3% per rail | VDD 1.63%, VSS 1.47% | R016, 50452c2 |
+| Routing, DRC, LVS | clean | 0 router violations; DRC passes on the 77 of 384 windows that the command sampled; LVS (traced connectivity, no ASAP7 deck) passes | R016, 50452c2 |
+| Mutants caught, coverage | 26 of 30, 14 of 20; 90% lines and branches | 30 of 30, 19 of 20; 100% lines and branches (99.5% and 98.7% by the main bench alone) | R016, 50452c2 |
 
 Timing through the RAMs rests on their typical-only views, derated 10%, so
 those figures are estimates. The one surviving mutant (106) holds bit 0 of
@@ -68,9 +66,10 @@ hold while the port is idle (interface section 4.1).
 
 ## Known weaknesses
 
-- Hold in shift at FF passes by R016_SHIFT_FF ps in R016, the least
-  margin of any mode and corner. The ECO round repairs to 10 ps before its
-  buffers are routed, and routing them costs a few picoseconds.
+- Hold in shift at FF passes by only 0.8 ps in R016 (scan_in[13] to
+  `u_egress_packer.u_eviction_queue.even_record[4][109]_reg`), against
+  6.7 ps in R014. The ECO round repairs to 10 ps before its buffers are
+  routed; what cost the 9 ps here was not traced.
 - The tree stage's shift hold repair (`flow/lib/test_hold.tcl`) times shift
   with scan_en held at 1, so OpenSTA leaves every register behind a clock
   gate untimed there and the port budgets count from a reference pin 8.5 ps
@@ -85,8 +84,8 @@ hold while the port is idle (interface section 4.1).
   from the sign-off command's pin in R011. The sign-off's pin lies behind a
   clock gate, which a plain OpenSTA session leaves unclocked in shift, so a
   view with that pin lost its port budgets on read-back (R015).
-- Every ECO round so far met DRT-1231 on the D pin of a register that no
-  ECO move touches. The round retries with that net unrouted. A trial in
+- Every ECO round so far met DRT-1231 on a register pin that no ECO move
+  touches (a D pin up to R015, an SE pin on a scan_en leaf net in R016). The round retries with that net unrouted. A trial in
   R013 met the same error at another thread count and with the fill placed
   before routing; the cause in the router is not known.
 - The clock tree is built and trimmed on placement estimates, which take
@@ -113,8 +112,8 @@ hold while the port is idle (interface section 4.1).
   nets of the east one run round the pair.
 - The scan_en tree is built before the clock tree stage, which adds the
   clock gate clones on the leaf nets of their original gates, so the
-  farthest scan_en loads are clones (R016_SE_PIN, R016_SE ps of the
-  1.0 ns).
+  farthest scan_en loads are clones (`clock_gate_clone_293_clk_core/SE`,
+  695.4 ps of the 1.0 ns in R016).
 - The reset port bound of 1.12 ns ends at the set pins of the reset
   synchronizers, because OpenSTA leaves the preset and clear arcs off. A
   probe with those arcs on found the assertion reaching `evict_room_reg`
@@ -169,7 +168,8 @@ records were made.
 checkout (77 minutes of flow at 8 threads in R013, on a 15-core
 machine), runs the full sign-off command (15 minutes at `CORES=6`), and
 then the own scripts: floorplan check, clock skew and insertion at SS, TT and
-FF, SLVT share, C loop timing, hold buffers by path class, cells by kind, the
+FF, SLVT share, C loop timing, scan_en delay to every SE pin, the OCC
+enables against the fast clocks, hold buffers by path class, cells by kind, the
 clk_core arrival picture, the flow's IR drop beside the sign-off figure, and
 the scan flush, four-state reset and OCC simulations on the final netlist,
 and the read-back of the committed views outside the flow
@@ -177,7 +177,7 @@ and the read-back of the committed views outside the flow
 `make record` then writes the run's figures into `runs/signoff.csv`, which
 the command's record check compares with the next run. `make negatives`
 runs each own script once on a deliberately bad input and passes only if
-every one of them fails (11 of 11 cases on R013's databases). `make
+every one of them fails (14 of 14 cases on the databases of R016's first ECO round). `make
 clock-routes` reports the routed length and layers of every clock tree net
 (`scripts/clock_route_report.py`); it has no limit.
 
