@@ -18,6 +18,9 @@ and the Joliet-CIX Interface.
 ==========
 
 Rows 1 to 10 come from the first round and rows 11 to 15 from the second.
+Rows 16 to 24 come from the review of the release 1.2 changes: the facing
+descriptor FIFO pair, the spare-cell fabric and the ECO rules (specification
+sections 6.2, 6.5 and 6.6).
 Each row names the testbench run (+test=NAME), model or run record that covers
 it. A row stays open until that cover has run and passed. Row 9 closed with
 run R009 (flow at commit 1bd3780): sign-off timing in shift and capture, with
@@ -111,6 +114,49 @@ No.  Failing case                              Severity  Fix or reason          
      neighbour can sample it while it moves.             reset from the same copy. The             phases
                                                          synchronizer delay is in the minimum
                                                          lengths.
+
+16   The spare fabric of 672 cells with open   high      Kept. The block is to take logic fixes    scripts/spare_cell_report   closed
+     outputs serves no function of the                   after release in metal only, which needs  on run R017
+     block.                                              spare gates in the base layers. The
+                                                         fabric is 2% of the cells, and its cells
+                                                         are counted apart from the logic.
+
+17   The 48 spare flops stand outside every    medium    Kept out of the chains and unclocked, so  sign-off slack, clocks     open
+     chain, and OpenSTA reports each tied                they have no timing path. A used flop is  and constrained checks
+     clock pin as an unclocked register pin.             clocked and stitched by the ECO that      on run R017
+                                                         takes it (specification section 6.5).
+
+18   The stated reach of 12 um fails: it is    medium    Reach restated as about 17 um of wire in  specification section 6.5   closed
+     16.7 um of routed wire, and pin                     the logic band. Channel logic is stated
+     registers at the north end of a RAM                 as out of reach of a metal-only fix.
+     channel are about 97 um from a group.
+
+19   The rule to clock a used spare flop from  medium    A used flop takes an ungated leaf         specification section 6.5   closed
+     the nearest leaf can pick a clock gate              buffer (clock_leaf_*) of its domain.
+     clone, whose enable belongs to other
+     logic.
+
+20   The spare report fails by construction    medium    An ECO lists the spares it uses, and the  ECO configuration of the    open
+     on any ECO that uses a spare, and no own            report checks the rest. Base cells are    metal-only ECO
+     check sees base cells moved.                        held by the sign-off command's frozen
+                                                         check, not by an own script.
+
+21   The IR text still places the low FIFO     low       Measured again on the facing pair and     run R017 record, sign-off   open
+     farther from its M7 strap than the high             section 7.9 restated from that run.       ir check
+     one. Re-estimated VDD drop 18.3 mV.
+
+22   A FIFO macro has 18 VDD and 19 VSS        low       Counts corrected in the specification.    specification sections      closed
+     strips, a RAM 109 and 110, not 19 or 20             The floorplan script's comment keeps the  6.3, 7.9
+     and 110.                                            old counts until its next change.
+
+23   The 2% of the spare fabric rests on an    low       The base is named: the 33,299 cells       specification section 6.5   closed
+     unnamed cell count.                                 placed at the spare stage of run R017.
+
+24   With the facing pair, the two FIFO rclk   low       In run R017 the two wclk pins share one   run R017, tree stage        closed
+     pins and the two wclk pins stand 10 um              leaf, so clk_line has 1 macro leaf. The   database
+     apart, inside the 15 um pairing bound,              halving of the 12 clk_core pins still
+     so the leaf counts of section 6.4 change.           gives each rclk pin a leaf, and clk_core
+                                                         keeps 10 macro leaves.
 ===  ========================================  ========  ========================================  ==========================  ======
 
 

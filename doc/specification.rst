@@ -581,9 +581,23 @@ blockage, so that only the pin registers of its two macros stand there.
 
 The logic band of about 62 um below the macros holds the data path in the same
 west-to-east order, each unit under the macros that it uses. The line domain
-and the two descriptor FIFO macros stand at the west end, at the line and core
-boundary. The AHB block stands in the south-west, and the egress output
-registers at the east end.
+stands at the west end and the two descriptor FIFO macros east of it, at the
+line and core boundary. The AHB block stands in the south-west, and the egress
+output registers at the east end.
+
+The FIFO macros form a facing pair like the RAMs, halfway up the logic band.
+The low macro (bits 63:0) stands mirrored on the west and the high macro on
+the east, with a channel of 10 um between their pin edges. Both ports of both
+macros open into the channel, so that the line-side write registers and the
+core-side read registers, which are moved to their pins after global
+placement, stand in it and no macro net passes the other macro. The line
+logic reaches the channel over the low macro and the core logic over the high
+one, on M5 to M7. The channel carries a soft placement blockage and is
+centred on the second M7 strap pair from the west edge, so that each macro
+stands within half an M7 pitch of a strap pair (section 7.9). In runs up to
+R016 the two macros stood back to back, each with its pin edge facing away
+from the other, and the read nets of the west macro and the write nets of the
+east one ran round the pair.
 
 6.3 Pins
 --------
@@ -604,7 +618,7 @@ scan_in, scan_out      south  M7        one pair every sixteenth of the width
 
 Signals route on M1 to M7. The power grid uses M1 and M2 rails, M5, M6 and
 M7 straps, and M8 and M9 for power only (section 7.9). Each macro brings its
-supply on thin horizontal M4 strips, 110 a rail on a RAM and 19 or 20 on a
+supply on thin horizontal M4 strips, 109 or 110 a rail on a RAM and 18 or 19 on a
 FIFO macro, which M5 straps at 2.16 um cross.
 
 6.4 Clock Trees
@@ -681,6 +695,80 @@ clk_core   273.0 to 317.1       44.1       277.5 to 340.9       63.3
 clk_line   181.5 to 223.6       42.1       192.3 to 235.6       43.3
 hclk       146.3 to 203.1       56.8       152.6 to 207.3       54.7
 =========  ===================  =========  ===================  =========
+
+
+6.5 Spare Cells
+---------------
+
+Spare gates are spread over the logic band, so that a later logic fix can be
+made in metal only. They are placed after global placement, before any
+repair step, as a grid of equal groups over the span of the placed logic below
+the macro band. The grid leaves out the macros and their halos, the pin
+channels, and a strip of 3 um along each core edge where the port buffers
+stand. A group whose grid point falls on one of these moves to the nearest
+clear point. Each group stands within about 8 um along one row and holds the
+cells below.
+
+==================  =====  ==========================================================
+Cell                Count  Use
+==================  =====  ==========================================================
+INVx2               2      inversion, and the select inverter of a multiplexer
+NAND2x1             2      two-input logic
+NOR2x1              2      two-input logic
+AOI21x1             1      and-or term
+OAI21x1             1      or-and term
+AO22x1              1      two-input multiplexer with an inverter, since the kit
+                           has no multiplexer cell
+BUFx2               2      repeater, hold delay
+SDFHx1              1      state bit
+TIELOx1             1      ties every input of the group
+TIEHIx1             1      constant one for a fix, output open
+==================  =====  ==========================================================
+
+The fabric is sized at 2% of the cells placed at that stage. At the 33,299
+cells of run R017 this gives 48 groups of 14 cells, 672 spare cells, on a grid
+of 16 by 3 at a pitch of about 14.4 um by 18.9 um. A cell of the logic band
+then has a group within about 17 um of routed wire, half the pitch in each
+axis, and up to 4 um more along the group. The pin registers in the macro
+channels have none near: those at the north end of a RAM channel stand about
+90 um from the nearest group, so a fix there cannot be made in metal only.
+
+Every input of a group, the flop's clock included, is tied low through the
+group's TIELO cell. Outputs stay open. The spare cells are FIRM, so the
+legalizer moves the logic off them and never moves them. The gates, the tie
+cells and the tie nets are dont_touch, so no repair step sizes, buffers or
+removes them. The spare flop is not dont_touch, because a dont_touch flop
+stops the clock tree builder. It is a scan flop kept out of the chains, with
+its clock, D, SI and SE pins tied low, so it has no timing path and no chain
+position. An ECO that takes it connects its clock to the nearest ungated leaf buffer
+(clock_leaf_*) of its domain, since a clock gate clone passes edges only while
+its enable is high, and stitches it into a chain of that domain, within the
+700-flop bound.
+
+scripts/spare_cell_report.tcl compares the final database with the list that
+the spare stage writes. It fails when a group lacks a cell, or when a cell has
+another master, place or orientation, has lost its dont_touch mark, or has a
+pin off its group's tie net. An ECO that uses spare cells lists them, and the
+report checks the others. That the ECO left every base cell in place is the
+sign-off command's frozen check.
+
+6.6 ECO Round
+-------------
+
+The routed block is extracted, and one scripted ECO round repairs what the
+extracted parasitics show. The round starts from the routed database with the
+fill removed, runs the shift hold repair in a session with the shift
+constraints, then sizes clock drivers whose register pins approach the clock
+slew limit at TT, and repairs slew, setup and hold at SS and FF. New and
+changed cells are legalized with every other cell locked. The nets whose pins
+changed, and the signal nets of the cells round them, lose their wires and are
+routed again by incremental global routing and detailed routing. Fill is then
+placed again, and the final database is extracted.
+
+A change of function after release is made as a metal-only ECO on the
+released database. Its script rewires spare cells and tie cells and reroutes
+metal, and adds, removes, moves or resizes no cell of the base. Timing repair
+inside such an ECO uses only spare cells.
 
 
 7 Sizes and Margins

@@ -16,7 +16,7 @@ PLACE_DIR    := $(FLOW_BUILD)/3_place
 STAMP_DIR    := $(FLOW_BUILD)/stamps
 
 FLOOR_DB     := $(FLOOR_DIR)/2_2_scan_replace.odb
-PLACED_DB    := $(PLACE_DIR)/3_4_repair_timing.odb
+PLACED_DB    := $(PLACE_DIR)/3_5_repair_timing.odb
 LAYOUT_PNG   := $(PLACE_DIR)/$(FLOW_DESIGN).png
 
 .PHONY: floorplan place FORCE
@@ -84,12 +84,17 @@ $(PLACE_DIR)/3_2_scan_stitch.odb: $(call stamps,$(PLACE_DIR)/3_1_global_place.od
                                     $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/scan_stitch.tcl)
 	$(call run_stage,scan_stitch,$(PLACE_DIR)/3_1_global_place.odb,$@)
 
-$(PLACE_DIR)/3_3_repair_design.odb: $(call stamps,$(PLACE_DIR)/3_2_scan_stitch.odb $(TIMING_INPUTS) \
-                                      $(FLOW_LIB)/repair_design.tcl $(FLOW_LIB)/clock_tree.tcl)
-	$(call run_stage,repair_design,$(PLACE_DIR)/3_2_scan_stitch.odb,$@)
+# Spare groups go in after global placement, before any repair step
+$(PLACE_DIR)/3_3_spare_cells.odb: $(call stamps,$(PLACE_DIR)/3_2_scan_stitch.odb $(COMMON_INPUTS) \
+                                    $(FLOW_LIB)/spare_cells.tcl)
+	$(call run_stage,spare_cells,$(PLACE_DIR)/3_2_scan_stitch.odb,$@)
 
-$(PLACED_DB): $(call stamps,$(PLACE_DIR)/3_3_repair_design.odb $(TIMING_INPUTS) $(FLOW_LIB)/repair_timing.tcl)
-	$(call run_stage,repair_timing,$(PLACE_DIR)/3_3_repair_design.odb,$@)
+$(PLACE_DIR)/3_4_repair_design.odb: $(call stamps,$(PLACE_DIR)/3_3_spare_cells.odb $(TIMING_INPUTS) \
+                                      $(FLOW_LIB)/repair_design.tcl $(FLOW_LIB)/clock_tree.tcl)
+	$(call run_stage,repair_design,$(PLACE_DIR)/3_3_spare_cells.odb,$@)
+
+$(PLACED_DB): $(call stamps,$(PLACE_DIR)/3_4_repair_design.odb $(TIMING_INPUTS) $(FLOW_LIB)/repair_timing.tcl)
+	$(call run_stage,repair_timing,$(PLACE_DIR)/3_4_repair_design.odb,$@)
 
 $(LAYOUT_PNG): $(call stamps,$(PLACED_DB) $(COMMON_INPUTS) $(FLOW_LIB)/layout_image.tcl $(FLOW_LIB)/layout_image.py)
 	$(call run_stage,layout_image,$(PLACED_DB),$@)

@@ -40,6 +40,9 @@ proc cell_kind {inst} {
     if {[string match DECAP* $master] || [string match FILLER* $master]} {
         return fill
     }
+    if {[string match ${::spare_prefix}* $name]} {
+        return spare
+    }
     if {[string match clock_* $name] || [string match clkbuf_* $name] || [string match clkload* $name]} {
         return clock
     }
@@ -52,7 +55,7 @@ proc cell_kind {inst} {
     return logic
 }
 
-set counts [dict create logic 0 clock 0 hold 0 port 0 fill 0 tap 0 macro 0]
+set counts [dict create logic 0 clock 0 hold 0 port 0 spare 0 fill 0 tap 0 macro 0]
 foreach inst [$block getInsts] {
     dict incr counts [cell_kind $inst]
 }
@@ -61,11 +64,11 @@ foreach inst [$block getInsts] {
 # Table
 # ------------------------------------------------------------------------------
 
-set placed [expr {[dict get $counts logic] + [dict get $counts clock] + [dict get $counts hold] + [dict get $counts port]}]
+set placed [expr {[dict get $counts logic] + [dict get $counts clock] + [dict get $counts hold] + [dict get $counts port] + [dict get $counts spare]}]
 puts "Cells in $database"
 puts ""
 puts [format "%-28s %8s" kind cells]
-foreach {kind label} {logic "logic" clock "clock tree" hold "hold buffers" port "port buffers"
+foreach {kind label} {logic "logic" clock "clock tree" hold "hold buffers" port "port buffers" spare "spare cells"
                       tap "taps" fill "decap and filler" macro "macros"} {
     puts [format "%-28s %8d" $label [dict get $counts $kind]]
 }

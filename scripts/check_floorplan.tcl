@@ -5,7 +5,7 @@
 source flow/joliet_cix/setup.tcl
 
 set floorplan_db [expr {[info exists ::env(FLOORPLAN_DB)] ? $::env(FLOORPLAN_DB) : "$build_dir/2_floorplan/2_2_scan_replace.odb"}]
-set placed_db    [expr {[info exists ::env(PLACED_DB)]    ? $::env(PLACED_DB)    : "$build_dir/3_place/3_4_repair_timing.odb"}]
+set placed_db    [expr {[info exists ::env(PLACED_DB)]    ? $::env(PLACED_DB)    : "$build_dir/3_place/3_5_repair_timing.odb"}]
 
 # ------------------------------------------------------------------------------
 # Targets
@@ -84,6 +84,16 @@ foreach inst [$block getInsts] {
 }
 set rams [lmap entry [lsort -integer -index 1 $rams] {lindex $entry 0}]
 
+# Descriptor FIFO pair, low macro on the west
+set fifos {}
+foreach half {low high} {
+    foreach inst $macros {
+        if {[string match *u_desc_fifo.u_regfile_$half.* [$inst getName]]} {
+            lappend fifos $inst
+        }
+    }
+}
+
 # ------------------------------------------------------------------------------
 # Floorplan stage: utilization and aspect
 # ------------------------------------------------------------------------------
@@ -128,7 +138,11 @@ foreach name $placed_order unit $macro_order {
 }
 result $order_ok "macro order" "[llength $rams] macros west to east"
 
-foreach {west east} $rams {
+if {[llength $fifos] != 2} {
+    result 0 "FIFO macros" "[llength $fifos] found"
+    set fifos {}
+}
+foreach {west east} [concat $rams $fifos] {
     set pair "[$west getName] / [$east getName]"
     set channel [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
     result [expr {[$west getOrient] eq "MY" && [$east getOrient] eq "R0"}] "macro orientation" \
@@ -150,7 +164,7 @@ foreach inst $macros {
 }
 result [expr {[llength $halo_missing] == 0}] "macro halos" "[llength $macros] macros, without halo: [llength $halo_missing] $halo_missing"
 
-foreach {west east} $rams {
+foreach {west east} [concat $rams $fifos] {
     set x0 [[$west getBBox] xMax]
     set x1 [[$east getBBox] xMin]
     set covered 0
@@ -323,9 +337,10 @@ proc scan_loads {net} {
     return $loads
 }
 
+# Spare flops stay out of the chains until an ECO takes one
 set scan_flops 0
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SI] ne "NULL"} {
+    if {[$inst findITerm SI] ne "NULL" && ![string match ${spare_prefix}* [$inst getName]]} {
         incr scan_flops
     }
 }

@@ -41,7 +41,13 @@ set_timing_derate -late 1.05
 # Loads
 # ------------------------------------------------------------------------------
 
-set enable_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*||ref_name =~ ICG*" *] -filter "lib_pin_name == SE"]
+# Spare flops have SE tied low
+set enable_pins {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*||ref_name =~ ICG*" *] -filter "lib_pin_name == SE"] {
+    if {![string match ${spare_prefix}* [get_full_name $pin]]} {
+        lappend enable_pins $pin
+    }
+}
 if {[llength $enable_pins] == 0} {
     puts "FAIL  scan enable: no SE pin found"
     exit 1

@@ -4,7 +4,7 @@
 
 CHECKS_DIR     ?= build/checks
 CHECKS_NETLIST ?= build/joliet_cix/1_synth/joliet_cix.v
-CHECKS_SCAN_DB ?= build/joliet_cix/3_place/3_4_repair_timing.odb
+CHECKS_SCAN_DB ?= build/joliet_cix/3_place/3_5_repair_timing.odb
 CHECKS_CHAINS  ?= build/joliet_cix/3_place/scan_chains.rpt
 
 .PHONY: reset-x reset-x-rtl reset-x-netlist scan-flush occ reset-x-final scan-flush-final readback

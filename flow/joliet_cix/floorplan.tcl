@@ -32,6 +32,16 @@ proc snap {value step origin} {
     return [expr {$origin + ceil(($value - $origin) / $step - 1e-6) * $step}]
 }
 
+# Core straps of the power grid, each a VSS and VDD pair from the west edge
+# of the core: offset, pitch, width and spacing in um
+set straps {
+    M5 {0.300  5.40 0.120 0.072}
+    M6 {0.513  5.40 0.288 0.096}
+    M7 {2.000 21.60 0.544 0.480}
+    M8 {4.000 21.60 1.600 1.600}
+    M9 {2.000 21.60 1.600 1.600}
+}
+
 # ------------------------------------------------------------------------------
 # Macro band
 # ------------------------------------------------------------------------------
@@ -69,16 +79,23 @@ if {$band_x1 > $core_x1} {
 puts [format "Macro band %.2f um wide at y %.2f, %.2f um left at its east end" \
     [expr {$band_x1 - $core_x0}] $band_y [expr {$core_x1 - $band_x1}]]
 
-# Descriptor FIFO at the line/core boundary, back to back in the middle of
-# the logic band, the west macro's pin edge facing the line side and the east
-# one's the core side. Each macro carries both of its ports on that edge, so
-# the read nets of the west macro and the write nets of the east one run
-# round the pair.
-set fifo_x      [snap [expr {$core_x0 + 14.0}] $site_width $core_x0]
-set fifo_y      [expr {round(($core_y0 + ($band_y - $core_y0 - 28.0) / 2) / $macro_step) * $macro_step}]
-set fifo_east_x [snap [expr {$fifo_x + 8.36 + $pair_gap}] $site_width $core_x0]
-place_macro -macro_name [[find_macro fakeregfile_64x64 *u_desc_fifo*low*] getName] -location [list $fifo_x $fifo_y] -orientation R0
-place_macro -macro_name [[find_macro fakeregfile_64x64 *u_desc_fifo*high*] getName] -location [list $fifo_east_x $fifo_y] -orientation MY
+# Descriptor FIFO at the line/core boundary, a facing pair like the RAMs: the
+# low macro mirrored on the west, the high one on the east, their pin edges
+# across a channel that holds the registers of both ports. The channel is
+# centred on the M7 strap pair nearest the planned position, so that each
+# macro's supply current reaches M7 within half an M7 pitch.
+set fifo_width   8.36
+set fifo_height  28.0
+set m7_offset    [lindex [dict get $straps M7] 0]
+set m7_pitch     [lindex [dict get $straps M7] 1]
+set m7_pair      [expr {2 * [lindex [dict get $straps M7] 2] + [lindex [dict get $straps M7] 3]}]
+set fifo_centre  [expr {$core_x0 + $m7_offset + $m7_pair / 2 + round((25.0 - $m7_offset) / $m7_pitch) * $m7_pitch}]
+set fifo_x       [snap [expr {$fifo_centre - $channel_width / 2 - $fifo_width}] $site_width $core_x0]
+set fifo_east_x  [snap [expr {$fifo_x + $fifo_width + $channel_width}] $site_width $core_x0]
+set fifo_y       [expr {round(($core_y0 + ($band_y - $core_y0 - $fifo_height) / 2) / $macro_step) * $macro_step}]
+place_macro -macro_name [[find_macro fakeregfile_64x64 *u_desc_fifo*low*] getName] -location [list $fifo_x $fifo_y] -orientation MY
+place_macro -macro_name [[find_macro fakeregfile_64x64 *u_desc_fifo*high*] getName] -location [list $fifo_east_x $fifo_y] -orientation R0
+lappend fifo_channel [expr {$fifo_x + $fifo_width}] $fifo_east_x
 
 # ------------------------------------------------------------------------------
 # Keep-outs
@@ -100,6 +117,8 @@ foreach inst [$block getInsts] {
 foreach {west_edge east_edge} $channels {
     create_blockage -region [list [expr {$west_edge + $macro_halo}] $band_y [expr {$east_edge - $macro_halo}] $core_y1] -soft
 }
+lassign $fifo_channel west_edge east_edge
+create_blockage -region [list [expr {$west_edge + $macro_halo}] $fifo_y [expr {$east_edge - $macro_halo}] [expr {$fifo_y + $fifo_height}]] -soft
 
 # ------------------------------------------------------------------------------
 # Pins
@@ -110,16 +129,6 @@ foreach {west_edge east_edge} $channels {
 set side_y1 [expr {$band_y - $macro_halo}]
 set_io_pin_constraint -pin_names {desc_* resp_*} -region left:$core_y0-$side_y1
 set_io_pin_constraint -pin_names {m_axis_*}      -region right:$core_y0-$side_y1
-
-# Core straps of the grid below, each a VSS and VDD pair from the west edge
-# of the core: offset, pitch, width and spacing in um
-set straps {
-    M5 {0.300  5.40 0.120 0.072}
-    M6 {0.513  5.40 0.288 0.096}
-    M7 {2.000 21.60 0.544 0.480}
-    M8 {4.000 21.60 1.600 1.600}
-    M9 {2.000 21.60 1.600 1.600}
-}
 
 # The placed pins sit on a routing track that no vertical strap of their
 # layer covers, since the straps start just inside the core and would cut

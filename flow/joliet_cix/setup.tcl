@@ -112,6 +112,31 @@ set enable_fanout       8
 set enable_spans        {60.0 120.0 1000.0}
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# One group, master and count. The kit has no two-input multiplexer, so an
+# AO22 with one of the group's inverters stands in for it. The flop is a scan
+# flop kept out of the chains, so that an ECO can take it into a chain.
+set spare_group {
+    INVx2_ASAP7_75t_R     2
+    NAND2x1_ASAP7_75t_R   2
+    NOR2x1_ASAP7_75t_R    2
+    AOI21x1_ASAP7_75t_R   1
+    OAI21x1_ASAP7_75t_R   1
+    AO22x1_ASAP7_75t_R    1
+    BUFx2_ASAP7_75t_R     2
+    SDFHx1_ASAP7_75t_R    1
+}
+set spare_tie_low   TIELOx1_ASAP7_75t_R
+set spare_tie_high  TIEHIx1_ASAP7_75t_R
+set spare_prefix    spare_
+# Share of the placed logic cells, and the strip along the core edges, in um,
+# that is left to the port buffers
+set spare_share     0.02
+set spare_edge      3.0
+
+# ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
 

@@ -35,7 +35,12 @@ foreach corner {slow fast} {
 # In R009 that put the reference at FF 8.5 ps ahead of the sign-off
 # command's, so that this session repaired scan_out[6] to +19.4 ps of hold
 # where sign-off measured +2.9 ps.
-set scan_enables [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "lib_pin_name == SE"]
+set scan_enables {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "lib_pin_name == SE"] {
+    if {![string match ${spare_prefix}* [get_full_name $pin]]} {
+        lappend scan_enables $pin
+    }
+}
 if {[llength $scan_enables] == 0} {
     utl::error FLW 95 "No SE pin of a scan register found."
 }

@@ -8,14 +8,15 @@ set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/tests/negative
 out=${NEGATIVE_DIR:-$root/build/negatives}
-placed_db=${NEGATIVE_PLACED_DB:-$root/build/joliet_cix/3_place/3_4_repair_timing.odb}
+placed_db=${NEGATIVE_PLACED_DB:-$root/build/joliet_cix/3_place/3_5_repair_timing.odb}
 floorplan_db=${NEGATIVE_FLOORPLAN_DB:-$root/build/joliet_cix/2_floorplan/2_2_scan_replace.odb}
 chains=${NEGATIVE_CHAINS:-$root/build/joliet_cix/3_place/scan_chains.rpt}
 netlist=${NEGATIVE_NETLIST:-$root/build/joliet_cix/1_synth/joliet_cix.v}
 final_db=${NEGATIVE_FINAL_DB:-$root/build/joliet_cix/final/joliet_cix.odb}
 final_spef=${NEGATIVE_FINAL_SPEF:-}
 final_log=${NEGATIVE_FINAL_LOG:-${final_db%.odb}.log}
-cases=${NEGATIVE_CASES:-"occ slvt floorplan route_layers scan reset_x clock c_loop ir port_slack readback clock_routes scan_enable occ_gating"}
+spare_list=${NEGATIVE_SPARE_LIST:-$root/build/joliet_cix/3_place/spare_cells.txt}
+cases=${NEGATIVE_CASES:-"occ slvt floorplan route_layers scan reset_x clock c_loop ir port_slack readback clock_routes scan_enable occ_gating spare_cells"}
 
 # The checks source the flow settings by relative path
 cd "$root"
@@ -313,6 +314,22 @@ check_occ_gating() {
 
 verdict_occ_gating='^occ_gating: [0-9]+ failed'
 cause_occ_gating='^FAIL  u_occ_core +SS .*setup slack -'
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+prepare_spare_cells() {
+    require "$final_db" "$spare_list" || return 1
+    NEGATIVE_INPUT=$final_db NEGATIVE_OUTPUT=$1/spare_cells.odb openroad_run "$here/spare_touch.tcl"
+}
+
+check_spare_cells() {
+    SPARE_DB=$1/spare_cells.odb SPARE_LIST=$spare_list openroad_run scripts/spare_cell_report.tcl
+}
+
+verdict_spare_cells='^spare_cells: [0-9]+ failed'
+cause_spare_cells='^FAIL  cells present +[0-9]+ of [0-9]+ spare_07_inv_1'
 
 # =============================================================================
 # Runs

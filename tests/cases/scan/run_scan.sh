@@ -7,7 +7,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${1:-$root/build/checks/scan}
-database=${SCAN_DB:-$root/build/joliet_cix/3_place/3_4_repair_timing.odb}
+database=${SCAN_DB:-$root/build/joliet_cix/3_place/3_5_repair_timing.odb}
 netlist=${SCAN_NETLIST:-}
 report=${SCAN_REPORT:-$root/build/joliet_cix/3_place/scan_chains.rpt}
 order=${SCAN_ORDER:-${report%.rpt}.txt}
