@@ -7,7 +7,7 @@ SHELL   := /bin/bash
 CONFIG  := signoff/joliet_cix.toml
 CORES   ?= 6
 
-.PHONY: all ci function bench mutants coverage early model signoff clean
+.PHONY: all ci function bench mutants coverage early check-floorplan spare-cells model signoff clean
 
 all: place
 
@@ -42,7 +42,10 @@ early: $(PLACED_DB)
 check-floorplan: $(PLACED_DB)
 	openroad -exit -no_init scripts/check_floorplan.tcl
 
-ci: function place early check-floorplan scan-flush reset-x occ
+spare-cells: $(PLACED_DB)
+	SPARE_DB=$(PLACED_DB) openroad -exit -no_init scripts/spare_cell_report.tcl
+
+ci: function place early check-floorplan spare-cells scan-flush reset-x occ
 
 clean:
 	rm -rf build/joliet_cix build/signoff

@@ -147,6 +147,7 @@ signoff: $(FINAL_GDS) $(VIEWS) $(FINAL_DIR)/$(FLOW_DESIGN).v
 	openroad -no_init -no_splash -exit scripts/occ_gating_report.tcl || status=1; \
 	openroad -no_init -no_splash -exit scripts/hold_buffer_report.tcl || status=1; \
 	openroad -no_init -no_splash -exit scripts/cell_report.tcl || status=1; \
+	openroad -no_init -no_splash -exit scripts/spare_cell_report.tcl || status=1; \
 	openroad -no_init -no_splash -exit scripts/clock_picture.tcl || status=1; \
 	$(PYTHON_EXE) scripts/ir_report.py --flow-log $(FINAL_DIR)/$(FLOW_DESIGN).log \
 	    --signoff $(SIGNOFF_OUT)/report.json || status=1; \
@@ -157,6 +158,13 @@ signoff: $(FINAL_GDS) $(VIEWS) $(FINAL_DIR)/$(FLOW_DESIGN).v
 	tests/cases/occ/run_occ.sh $(CHECKS_DIR)/occ || status=1; \
 	scripts/view_readback.sh $(CHECKS_DIR)/view_readback || status=1; \
 	exit $$status
+
+# Routed length and slack of the descriptor FIFO nets, at global route and
+# on the final database, a report without a limit
+.PHONY: fifo-nets
+fifo-nets: $(FINAL_DB)
+	FIFO_MODE=global openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) scripts/fifo_net_report.tcl
+	FIFO_MODE=final openroad -no_init -no_splash -exit scripts/fifo_net_report.tcl
 
 # Routed length and layers of the clock tree nets, a report without a limit
 .PHONY: clock-routes

@@ -11,8 +11,9 @@ source flow/lib/common.tcl
 source flow/lib/post_place.tcl
 source $block_dir/clock.tcl
 
-# global: a fresh global route of the tree stage's database, as the global
-# route stage makes it before its repair. final: routed wires and the
+# global: a fresh global route of the tree stage's database with the global
+# route stage's layers, before its repair and without the router's pin
+# access step, which takes most of the time. final: routed wires and the
 # extracted parasitics of the final database.
 set mode     [expr {[info exists ::env(FIFO_MODE)] ? $::env(FIFO_MODE) : "final"}]
 set default  [expr {$mode eq "global" ? "$build_dir/4_cts/4_2_test_hold.odb" : "$build_dir/final/$design_name.odb"}]
@@ -45,7 +46,6 @@ if {$mode eq "global"} {
     set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
     set_global_routing_layer_adjustment M2-M3 0.25
     set_global_routing_layer_adjustment M4-$top_signal_layer 0.15
-    pin_access
     global_route -congestion_iterations 30
     estimate_parasitics -global_routing
 } else {

@@ -78,6 +78,21 @@ set before [net_signatures]
 # The round repairs to the functional round's margin of 10 ps.
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 legalize_changed $cells
+report_corner_slacks {slow fast} ${stage}_shift_first.rpt
+
+# The first pass judges each net that it split with the whole net's
+# parasitics, so the driver looks slower than once the buffer is routed. In
+# R016 that hid 9 ps of hold (scan_in[13] to even_record[4][109], +10.0 ps
+# here, +0.8 ps at sign-off). Read again, the parasitics drop the moved pins
+# and the new nets carry none, and the second pass repairs what that shows.
+# Placement estimates for the changed nets alone stop the repair with
+# EST-0104 once extracted parasitics are read.
+foreach corner {slow fast} {
+    read_spef -corner $corner [file rootname $::env(FLOW_INPUT)].spef
+}
+report_corner_slacks {slow fast} ${stage}_shift_reread.rpt
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+legalize_changed $cells
 report_corner_slacks {slow fast} ${stage}_shift_after.rpt
 
 set nets    [changed_nets $before [net_signatures]]
