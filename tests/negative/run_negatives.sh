@@ -39,7 +39,8 @@ require() {
 
 # Each case has a prepare step that writes the bad input into its folder, a
 # check step that runs the own check on it, and the lines that the check must
-# print: its verdict and the line naming the fault that was put in.
+# print: its verdict and the lines naming the faults that were put in, one
+# pattern a line.
 
 # -----------------------------------------------------------------------------
 # OCC simulation
@@ -312,8 +313,12 @@ check_occ_gating() {
     OCC_DB=$1/occ_enable_late.odb OCC_SPEF=${final_db%.odb}.spef openroad_run scripts/occ_gating_report.tcl
 }
 
+# Delay cells on the core OCC fast enable and on the line OCC tclk enable
 verdict_occ_gating='^occ_gating: [0-9]+ failed'
-cause_occ_gating='^FAIL  u_occ_core +SS .*setup slack -'
+cause_occ_gating='^FAIL  func +u_occ_core +clk_core +SS .*setup slack -
+^FAIL  capture +u_occ_core +clk_core +SS .*setup slack -
+^FAIL  capture +u_occ_line +tclk +SS .*setup slack -
+^FAIL  shift +u_occ_line +tclk +SS .*setup slack -'
 
 # -----------------------------------------------------------------------------
 # Spare cells
@@ -358,17 +363,26 @@ for name in $cases; do
         "check_$name" "$folder" > "$folder/check.log" 2>&1
         status=$?
         verdict=$(grep -E -m 1 "${!verdict_pattern}" "$folder/check.log" | tr -s ' ')
-        cause=$(grep -E -m 1 "${!cause_pattern}" "$folder/check.log" | tr -s ' ')
+        causes=()
+        missing=0
+        while IFS= read -r pattern; do
+            cause=$(grep -E -m 1 "$pattern" "$folder/check.log" | tr -s ' ')
+            [ -n "$cause" ] || missing=1
+            causes+=("$cause")
+        done <<< "${!cause_pattern}"
         if [ $status -eq 0 ]; then
             echo "NEGATIVE FAIL $name: check passed on a bad input"
             failures=$((failures + 1))
-        elif [ -z "$verdict" ] || [ -z "$cause" ]; then
+        elif [ -z "$verdict" ] || [ $missing -ne 0 ]; then
             echo "NEGATIVE FAIL $name: could not run, the check stopped without its expected FAIL lines, see $folder/check.log"
             failures=$((failures + 1))
-        elif [ "$verdict" = "$cause" ]; then
+        elif [ ${#causes[@]} -gt 1 ]; then
+            echo "NEGATIVE PASS $name: $verdict"
+            printf '  %s\n' "${causes[@]}"
+        elif [ "$verdict" = "${causes[0]}" ]; then
             echo "NEGATIVE PASS $name: $verdict"
         else
-            echo "NEGATIVE PASS $name: $verdict; $cause"
+            echo "NEGATIVE PASS $name: $verdict; ${causes[0]}"
         fi
     fi
     timing+=("$(printf '  %-10s %5d s' "$name" $(( $(date +%s) - start )))")
