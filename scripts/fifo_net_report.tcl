@@ -74,45 +74,58 @@ if {[llength $macros] != 2} {
     stop "[llength $macros] FIFO macros found"
 }
 
-# Routed length in um: the detailed wires, or the global route's segments
-proc net_length {net} {
-    if {$::mode eq "final"} {
-        set wire [$net getWire]
-        if {$wire eq "NULL"} {
-            return -1
+# Routed length in um of each net, from the router's own report: the
+# detailed wires, or the global route's segments
+proc net_lengths {nets} {
+    set file [file rootname $::report]_lengths.csv
+    set routed [expr {$::mode eq "final"}]
+
+    # report_wire_length matches net names as patterns, which bus bits
+    # break, so each net goes to the router's report by its object
+    grt::create_wl_report_file $file 0
+    foreach net $nets {
+        grt::report_net_wire_length $net [expr {!$routed}] $routed 0 $file
+    }
+    set lengths [dict create]
+    set handle [open $file r]
+    gets $handle
+    while {[gets $handle line] >= 0} {
+        if {[llength $line] == 4 && [string is double [lindex $line 2]]} {
+            dict set lengths [string map {\\ ""} [lindex $line 1]] [lindex $line 2]
         }
-        return [ord::dbu_to_microns [$wire getLength]]
     }
-    set length 0
-    foreach {layer dbu} [grt::route_layer_lengths $net] {
-        set length [expr {$length + $dbu}]
-    }
-    return [ord::dbu_to_microns $length]
+    close $handle
+    return $lengths
 }
 
-set rows {}
-set unrouted {}
+set fifo_nets {}
 foreach macro $macros {
     set half [expr {[string match *low* [$macro getName]] ? "low" : "high"}]
     foreach iterm [$macro getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getName] in {VDD VSS}} {
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
             continue
         }
         set pin [regsub {\[[0-9]+\]$} [[$iterm getMTerm] getName] ""]
-        if {$pin eq "wmask_in"} {
-            continue
+        if {$pin ne "wmask_in"} {
+            lappend fifo_nets [list $half $pin $net]
         }
-        set length [net_length $net]
-        if {$length < 0} {
-            lappend unrouted [$net getName]
-            continue
-        }
-        dict lappend groups "$half $pin" $length
     }
 }
+file mkdir [file dirname $report]
+set lengths [net_lengths [lsort -unique [lmap entry $fifo_nets {lindex $entry 2}]]]
+set unrouted {}
+foreach entry $fifo_nets {
+    lassign $entry half pin net
+    set name [string map {\\ ""} [$net getName]]
+    if {![dict exists $lengths $name]} {
+        lappend unrouted $name
+        continue
+    }
+    dict lappend groups "$half $pin" [dict get $lengths $name]
+}
 if {[llength $unrouted] > 0} {
-    stop "[llength $unrouted] FIFO nets without wires, first [lindex $unrouted 0]"
+    stop "[llength $unrouted] FIFO nets without a routed length, first [lindex $unrouted 0]"
 }
 
 set handle [open $report w]
@@ -148,7 +161,7 @@ foreach macro $macros {
     }
 }
 puts $handle ""
-puts $handle [format "%-30s %-8s %12s" paths corner "slack (ps)"]
+puts $handle [format "%-36s %-6s %10s  %s" paths corner "slack ps" "start to end"]
 foreach corner {slow fast} {
     foreach {label kind pins} [list "into the write and read ports" to $inputs "from the read data" through $outputs] {
         foreach delay {max min} {
@@ -158,9 +171,9 @@ foreach corner {slow fast} {
             }
             set slack [get_property [lindex $path 0] slack]
             set check [expr {$delay eq "max" ? "setup" : "hold"}]
-            puts $handle [format "%-30s %-8s %12.1f  %s, %s to %s" "$check $label" $corner $slack \
+            puts $handle [format "%-36s %-6s %10.1f  %s to %s" "$check $label" $corner $slack \
                 [get_full_name [get_property [lindex $path 0] startpoint]] \
-                [get_full_name [get_property [lindex $path 0] endpoint]] ""]
+                [get_full_name [get_property [lindex $path 0] endpoint]]]
         }
     }
 }

@@ -66,10 +66,12 @@ hold while the port is idle (interface section 4.1).
 
 ## Known weaknesses
 
-- Hold in shift at FF passes by only 0.8 ps in R016 (scan_in[13] to
-  `u_egress_packer.u_eviction_queue.even_record[4][109]_reg`), against
-  6.7 ps in R014. The ECO round repairs to 10 ps before its buffers are
-  routed; what cost the 9 ps here was not traced.
+- The ECO round's shift session splits nets that keep their extracted
+  parasitics, which made its 10 ps of shift hold 9 ps optimistic in R016
+  (`runs/r017_spare_cells.rst`). Its second pass on re-read parasitics is
+  pessimistic instead, and the nets that this pass splits are again judged
+  on stale parasitics. Placement estimates for the changed nets alone stop
+  the repair with EST-0104.
 - The tree stage's shift hold repair (`flow/lib/test_hold.tcl`) times shift
   with scan_en held at 1, so OpenSTA leaves every register behind a clock
   gate untimed there and the port budgets count from a reference pin 8.5 ps
@@ -96,8 +98,12 @@ hold while the port is idle (interface section 4.1).
   were worse: a trim at global route (R007, and in R013 within incremental
   routing) stopped the next repair with EST-0104 and widened the spread, and
   an estimate on M3 nearly tripled the tree stage's hold buffers and cost
-  54 ps of setup (`runs/r013_clean_rebuild.rst`). The flow only reports the
-  arrivals at global route.
+  54 ps of setup (`runs/r013_clean_rebuild.rst`). A fourth attempt, routing
+  the clock nets on M4 to M7, failed in the router (R017): its clock layer
+  range binds only the 198 clock nets without a register pin, no command
+  gives one net its own range, a clock-first pass crashed when the other
+  nets were added, and an incremental reroute left the clock nets as they
+  were. The flow only reports the arrivals at global route.
 - A routing rule of double spacing on the clock trunk, tried once beside
   R014, made the clk_core spread at global route 4.5 ps wider and detailed
   routing about four times slower, and was stopped before extraction
@@ -107,9 +113,18 @@ hold while the port is idle (interface section 4.1).
   clock pins arrive about 20 ps before the paired ones, inside the register
   window. One leaf per pair widened the clk_core spread past the insertion
   limit at global route (R015, trial 1).
-- Each descriptor FIFO macro carries both of its ports on one edge, and the
-  two stand back to back, so the read nets of the west macro and the write
-  nets of the east one run round the pair.
+- The descriptor FIFO macros face each other across a channel, so no macro's
+  nets pass the other macro, but the FIFO nets came out 4.7% longer at
+  global route than with the pair back to back (R017): the line-side write
+  nets now cross the low macro, and most of the length is read data fanning
+  out to units up to 142 um away.
+- The 48 spare flops are out of the chains and their clocks are tied low, so
+  OpenSTA lists each as an unclocked register pin, and their faults are
+  untestable until an ECO takes one. The pin registers in the macro channels
+  are about 90 um from the nearest spare group, out of reach of a
+  metal-only fix. The comment on macro supply strips in
+  `flow/joliet_cix/floorplan.tcl` still gives the old counts (110, and 19 or
+  20), which the specification corrects to 109 or 110 and 18 or 19.
 - The scan_en tree is built before the clock tree stage, which adds the
   clock gate clones on the leaf nets of their original gates, so the
   farthest scan_en loads are clones (`clock_gate_clone_293_clk_core/SE`,
@@ -123,9 +138,15 @@ hold while the port is idle (interface section 4.1).
   213 ps). hresetn is timed as synchronous on both edges, so an asynchronous
   assertion from the fabric is untimed. The test-mode reset bypass is timed
   in the sign-off command's capture mode only (+267 ps), not by the flow.
-- `scripts/occ_gating_report.tcl` checks the OCC enables against the fast
-  clocks in func only. Capture, the tclk side of the output gate and the
-  pulse width at its output are not checked.
+- `scripts/occ_gating_report.tcl` computes the tclk side of the OCC output
+  gate from the tester protocol (enable changes from the tclk fall at the
+  port up to 4.0 ns later), while the mode SDCs time test_mode and scan_en
+  from the tclk rise at a register. Counted from the tclk fall at the mean
+  register, the SS setup margin of +240 ps would become about -40 ps. The
+  least tclk-side hold, +7.1 ps at FF in shift, is test_mode changing while
+  scan_en is high, which the protocol neither allows nor forbids. The pulse
+  width at the gate output and the handover between the fast and tclk sides
+  are not checked.
 - The command's DRC samples 77 of the die's 384 windows, and LVS is
   connectivity only, because the kit has no LVS deck.
 
