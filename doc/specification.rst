@@ -682,19 +682,26 @@ than 18 ps before the median after the first trim takes one delay buffer at
 its input. The sizing trim then runs again.
 
 The earliest and latest arrivals at the register and macro clock pins in run
-R007, before detailed routing, are listed below. They are estimates at SS
+R017, before detailed routing, are listed below. They are estimates at SS
 with the 5% OCV derate, first at the tree stage on placement parasitics and
 then after global routing on its parasitics. The routed and extracted
-figures of R007 stand in its run record.
+figures stand in the run's record. The two FIFO wclk pins share one macro
+leaf, so clk_line has one.
 
 =========  ===================  =========  ===================  =========
-Clock      Tree stage (R007)    Skew       Global route (R007)  Skew
+Clock      Tree stage (R017)    Skew       Global route (R017)  Skew
            estimate, ps         ps         estimate, ps         ps
 =========  ===================  =========  ===================  =========
-clk_core   273.0 to 317.1       44.1       277.5 to 340.9       63.3
-clk_line   181.5 to 223.6       42.1       192.3 to 235.6       43.3
-hclk       146.3 to 203.1       56.8       152.6 to 207.3       54.7
+clk_core   262.7 to 317.1       54.5       266.2 to 323.1       56.9
+clk_line   178.1 to 214.9       36.8       189.0 to 228.2       39.2
+hclk       140.4 to 206.4       66.0       144.1 to 204.2       60.1
 =========  ===================  =========  ===================  =========
+
+Every clock net is estimated on M5 at the tree stage, while the router takes
+the leaf nets, those with register clock pins, on the signal layers, mostly
+M2 and M3. Its clock layer range binds only the trunk nets, and it has no
+layer range for a single net, so the estimate cannot be matched at routing
+(R017 record).
 
 
 6.5 Spare Cells
@@ -740,10 +747,10 @@ cells and the tie nets are dont_touch, so no repair step sizes, buffers or
 removes them. The spare flop is not dont_touch, because a dont_touch flop
 stops the clock tree builder. It is a scan flop kept out of the chains, with
 its clock, D, SI and SE pins tied low, so it has no timing path and no chain
-position. An ECO that takes it connects its clock to the nearest ungated leaf buffer
-(clock_leaf_*) of its domain, since a clock gate clone passes edges only while
-its enable is high, and stitches it into a chain of that domain, within the
-700-flop bound.
+position. An ECO that takes it connects its clock to the nearest ungated leaf
+buffer (clock_leaf_*) of its domain, since a clock gate clone passes edges
+only while its enable is high, and stitches it into a chain of that domain,
+within the 700-flop bound.
 
 scripts/spare_cell_report.tcl compares the final database with the list that
 the spare stage writes. It fails when a group lacks a cell, or when a cell has

@@ -189,9 +189,13 @@ records were made.
 checkout (77 minutes of flow at 8 threads in R013, on a 15-core
 machine), runs the full sign-off command (15 minutes at `CORES=6`), and
 then the own scripts: floorplan check, clock skew and insertion at SS, TT and
-FF, SLVT share, C loop timing, scan_en delay to every SE pin, the OCC
-enables against the fast clocks, hold buffers by path class, cells by kind, the
-clk_core arrival picture, the flow's IR drop beside the sign-off figure, and
+FF, SLVT share, C loop timing, scan_en delay to every SE pin, the OCC output
+gates in func, capture and shift (`scripts/occ_gating_report.tcl`: the fast
+enable against the fast clock, and the tclk enable, test_mode and scan_en
+moved from the tclk fall at the port up to 4.0 ns later, against tclk), hold
+buffers by path class, cells by kind, the spare groups against the list that
+the spare stage wrote (`scripts/spare_cell_report.tcl`), the clk_core arrival
+picture, the flow's IR drop beside the sign-off figure, and
 the scan flush, four-state reset and OCC simulations on the final netlist,
 and the read-back of the committed views outside the flow
 (`scripts/view_readback.sh`, also `make readback`).
@@ -200,9 +204,12 @@ the command's record check compares with the next run. `make negatives`
 runs each own script once on a deliberately bad input and passes only if
 every one of them fails (14 of 14 cases on the databases of R016's first ECO round). `make
 clock-routes` reports the routed length and layers of every clock tree net
-(`scripts/clock_route_report.py`); it has no limit.
+(`scripts/clock_route_report.py`), and `make fifo-nets` the length of the
+descriptor FIFO nets and the slack through the FIFO pins, at global route and
+routed (`scripts/fifo_net_report.tcl`); neither has a limit.
 
-Other targets: `make bench`, `make mutants`, `make coverage`, `make function`,
+`make ci` also runs the spare-cell report on the placed database (`make
+spare-cells`). Other targets: `make bench`, `make mutants`, `make coverage`, `make function`,
 `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
 `make final`, `make gds`, `make views`, `make eco`, `make model` (Murphi,
 outside CI), `make reset-x`, `make scan-flush`, `make occ`, `make readback`.
