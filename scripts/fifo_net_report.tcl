@@ -132,17 +132,21 @@ set handle [open $report w]
 puts $handle "FIFO nets of $database, $mode"
 puts $handle ""
 puts $handle [format "%-6s %-10s %6s %10s %10s %10s" macro pin nets "total um" "mean um" "max um"]
-set total 0.0
-set count 0
-dict for {key lengths} $groups {
+dict for {key group_lengths} $groups {
     lassign $key half pin
-    set sum [tcl::mathop::+ {*}$lengths]
-    set total [expr {$total + $sum}]
-    incr count [llength $lengths]
-    puts $handle [format "%-6s %-10s %6d %10.1f %10.2f %10.2f" $half $pin [llength $lengths] $sum \
-        [expr {$sum / [llength $lengths]}] [tcl::mathfunc::max {*}$lengths]]
+    set sum [tcl::mathop::+ {*}$group_lengths]
+    puts $handle [format "%-6s %-10s %6d %10.1f %10.2f %10.2f" $half $pin [llength $group_lengths] $sum \
+        [expr {$sum / [llength $group_lengths]}] [tcl::mathfunc::max {*}$group_lengths]]
 }
-puts $handle [format "%-17s %6d %10.1f %10.2f" all $count $total [expr {$total / $count}]]
+# Nets that reach both macros, such as the write address, count once
+set unique [dict create]
+foreach entry $fifo_nets {
+    set name [string map {\\ ""} [[lindex $entry 2] getName]]
+    dict set unique $name [dict get $lengths $name]
+}
+set total [tcl::mathop::+ {*}[dict values $unique]]
+set count [dict size $unique]
+puts $handle [format "%-17s %6d %10.1f %10.2f" "all nets" $count $total [expr {$total / $count}]]
 
 # ------------------------------------------------------------------------------
 # Slack of the paths through the macro pins
