@@ -41,31 +41,48 @@ the other, and now face each other across a 10 um channel centred on the
 M7 strap pair at 25.46 um from the core edge. ``scripts/fifo_net_report.tcl``
 routed each tree-stage database afresh with the global route stage's
 layers (without the router's pin access step) and measured the 284 FIFO
-nets and the worst paths through the macro pins, at SS and FF.
+nets and the worst paths through the macro pins, at SS and FF. A net that
+reaches both macros, such as the write address, counts once in the total.
 
-=============================  ==========  ==========
-FIFO nets at global route      R016b       R017
-=============================  ==========  ==========
-low rdata_out, um (max)        3,979 (139) 4,181 (142)
-low wdata_in, um (max)         489 (18)    1,050 (46)
-high rdata_out, um (max)       294 (6)     287 (6)
-high wdata_in, um (max)        2,262 (69)  1,845 (52)
-addresses and enables, um      982         1,016
-all 284 nets, um               8,006       8,378
-setup into the ports, SS, ps   +124.8      +212.4
-setup from rdata, SS, ps       +286.7      +270.8
-hold into the ports, FF, ps    +30.3       +33.7
-hold from rdata, FF, ps        +165.0      +172.7
-=============================  ==========  ==========
+=============================  ===========  ===========
+FIFO nets at global route      R016b        R017
+=============================  ===========  ===========
+low rdata_out, um (max)        4,095 (141)  4,281 (145)
+low wdata_in, um (max)         551 (19)     1,138 (47)
+high rdata_out, um (max)       345 (7)      341 (7)
+high wdata_in, um (max)        2,343 (71)   1,943 (55)
+all nets, each once, um        7,920 (272)  8,241 (270)
+setup into the ports, SS, ps   +124.8       +212.4
+setup from rdata, SS, ps       +286.7       +270.8
+hold into the ports, FF, ps    +30.3        +33.7
+hold from rdata, FF, ps        +165.0       +172.7
+=============================  ===========  ===========
 
 The facing pair takes the high macro's write nets off their path round the
-pair (2,262 to 1,845 um), but the low macro's write nets now cross it from
-the line side (489 to 1,050 um), and the FIFO nets are 4.7% longer in all.
+pair (2,343 to 1,943 um), but the low macro's write nets now cross it from
+the line side (551 to 1,138 um), and the FIFO nets are 4.1% longer in all.
 Most of their length is read data that fans out to the bucket engine and
 the index builder, up to 142 um east of the macros, which no placement of
 the pair shortens. Every path through the macro pins keeps more than 30 ps
 of hold and 200 ps of setup. The pair is kept, since no macro's nets now
 pass the other macro.
+
+On the final databases, routed and extracted, the same comparison reads as
+follows.
+
+=============================  ===========  ===========
+FIFO nets, routed              R016b        R017
+=============================  ===========  ===========
+low rdata_out, um (max)        3,972 (136)  4,118 (144)
+low wdata_in, um (max)         462 (18)     1,058 (47)
+high rdata_out, um (max)       297 (10)     265 (5)
+high wdata_in, um (max)        2,202 (70)   1,925 (54)
+all nets, each once, um        7,443 (272)  7,871 (270)
+setup into the ports, SS, ps   +148.6       +269.6
+setup from rdata, SS, ps       +261.0       +254.5
+hold into the ports, FF, ps    +15.7        +19.1
+hold from rdata, FF, ps        +173.4       +184.5
+=============================  ===========  ===========
 
 Clock Nets on the Estimate's Layers
 -----------------------------------

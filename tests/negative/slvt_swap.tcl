@@ -24,7 +24,8 @@ foreach inst [$block getInsts] {
     incr cells
     if {[string match *_ASAP7_75t_SL $name]} {
         incr slvt
-    } elseif {[string match *_ASAP7_75t_R $name]} {
+    } elseif {[string match *_ASAP7_75t_R $name] && ![$inst isDoNotTouch]} {
+        # dont_touch cells, the spare gates, refuse a new master
         lappend rvt $inst
     }
 }

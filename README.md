@@ -114,7 +114,7 @@ hold while the port is idle (interface section 4.1).
   window. One leaf per pair widened the clk_core spread past the insertion
   limit at global route (R015, trial 1).
 - The descriptor FIFO macros face each other across a channel, so no macro's
-  nets pass the other macro, but the FIFO nets came out 4.7% longer at
+  nets pass the other macro, but the FIFO nets came out 4.1% longer at
   global route than with the pair back to back (R017): the line-side write
   nets now cross the low macro, and most of the length is read data fanning
   out to units up to 142 um away.
