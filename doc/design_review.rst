@@ -121,7 +121,7 @@ No.  Failing case                              Severity  Fix or reason          
                                                          fabric is 2% of the cells, and its cells
                                                          are counted apart from the logic.
 
-17   The 48 spare flops stand outside every    medium    Kept out of the chains and unclocked, so  sign-off slack, clocks     open
+17   The 48 spare flops stand outside every    medium    Kept out of the chains and unclocked, so  sign-off slack, clocks     closed
      chain, and OpenSTA reports each tied                they have no timing path. A used flop is  and constrained checks
      clock pin as an unclocked register pin.             clocked and stitched by the ECO that      on run R017
                                                          takes it (specification section 6.5).
@@ -141,7 +141,7 @@ No.  Failing case                              Severity  Fix or reason          
      check sees base cells moved.                        held by the sign-off command's frozen
                                                          check, not by an own script.
 
-21   The IR text still places the low FIFO     low       Measured again on the facing pair and     run R017 record, sign-off   open
+21   The IR text still places the low FIFO     low       Measured again on the facing pair and     run R017 record, sign-off   closed
      farther from its M7 strap than the high             section 7.9 restated from that run.       ir check
      one. Re-estimated VDD drop 18.3 mV.
 

@@ -915,7 +915,10 @@ sum                    2.05        15.22     17.77
 
 The band's 1.84 mV on M6 to M8 adds to the FIFO, for 17.1 mV against the
 17.8 mV (2.54%) on VDD and 16.1 mV (2.30%) on VSS of run R011, both on the low
-FIFO, which stands farther from the M7 strap than the high one. Most of the
+FIFO, which then stood farther from its M7 strap than the high one. With the
+facing pair of run R017 both macros stand 5 um from the shared strap pair,
+and the drop is 18.1 mV (2.58%) on VDD and 17.1 mV (2.44%) on VSS, again at
+the low FIFO. Most of the
 difference lies at M4, because the analysis ties each macro as one node to
 the middle of every strip, so the strip current flows to one point and drops
 3.3 mV instead of 0.16 mV. The M6 and M7 shares depend on the row. In run

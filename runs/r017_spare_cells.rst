@@ -8,8 +8,9 @@ R017 Spare Cells and the Facing FIFO Pair
 R017 is the flow of commit 30e2a99, built from an empty build folder at 8
 threads, through a new spare-cell stage after global placement, with the
 descriptor FIFO macros as a facing pair and the ECO round's second shift hold
-pass. Up to detailed routing it ran with the flow files of that commit
-before the ECO change, which only the ECO round reads. Run R016 was rebuilt
+pass. Up to detailed routing it ran with the flow files of commit 2d4ef6c,
+which differ from 30e2a99 only in the ECO round's shift session, and the ECO
+round and every later stage ran with those of 30e2a99 in the same folder. Run R016 was rebuilt
 beside it on the same machine from commit 3df2e2d as the reference
 (R016b below), and its databases were byte for byte the inputs of the
 comparisons here. This machine is slower than R016's: global routing took
@@ -143,3 +144,105 @@ inserted 7 buffers::
    fast             5190.2          0.0         -2.4
    [INFO RSZ-0046] Found 6 endpoints with hold violations.
    [INFO RSZ-0032] Inserted 7 hold buffers.
+
+ECO Round on R017
+~~~~~~~~~~~~~~~~~
+
+On R017's own routed database the first shift pass inserted 180 buffers, the
+re-read parasitics showed -0.4 ps at FF, and the second pass inserted 10 more.
+Sign-off then measured shift hold at FF of +8.9 ps, on a path inside a chain
+(``even_record[3][108]_reg`` to ``odd_record[5][2]_reg/SI``), where R016 had
++0.8 ps. The ECO round met DRT-1231 again, on the SI pin of
+``u_egress_packer.u_eviction_queue.even_record[0][4]_reg``, and its second
+routing attempt ended with no violation.
+
+Stages
+------
+
+::
+
+   done joliet_cix.v in 55 s
+   done 3_1_global_place.odb in 257 s
+   done 3_3_spare_cells.odb in 24 s
+   done 3_5_repair_timing.odb in 156 s
+   done 4_1_cts.odb in 588 s
+   done 5_1_global_route.odb in 1164 s
+   done 5_3_detail_route.odb in 3833 s
+   done 7_1_eco.odb in 3271 s
+   done joliet_cix.odb in 348 s
+
+The flow took about 170 minutes, with other runs beside it on the machine's
+15 cores. The routed database before the ECO round read -17.6 ps of setup at
+SS, and the final one +9.2 ps.
+
+Sign-off
+--------
+
+``make signoff`` on R017's build, with the views copied in and committed at
+fae1717, ended as follows::
+
+   FAIL  electrical   16 of 19 items passed, 325 s
+           fail slew/func/SS: 1 pins over; worst far_slew_011279/A 0.3293 ns (at most 0.32)
+   FAIL  record       19 of 20 items passed, 0 s
+           fail excepted_endpoints: 2999, recorded as 3005 (within 0.02)
+   SIGNOFF FAIL joliet_cix (not signed off): 27 passed; failed: electrical, record; not applicable: lock, frozen, antenna, levels, faults
+
+The ECO round's far-load step found ``wire10537/A``, a repeater that
+repair_design put at the far end of a long net, at 328.6 ps against its
+304 ps trigger, and inserted ``far_slew_011279`` at that pin's own place. The
+new buffer's input sits on the same wire and reads 329.3 ps at SS (320.0 at
+TT, 315.9 at FF). The step helps pins that share a long net's end, not a pin
+whose own wire is slow, and the fix, a repeater moved toward the driver or a
+stronger driver, waits for the next ECO round. The item stands in
+``signoff/pending``. ``make record`` then wrote R017's figures into
+``runs/signoff.csv``, and the command ran again on the same build.
+
+Every own script passed on the final database: floorplan check, clock
+report, SLVT share, C loop, scan enable, OCC gates in func, capture and
+shift, hold buffers, cells, spare cells (48 of 48 groups, 672 cells
+untouched), clock picture, IR, scan flush (16 of 16 chains), four-state reset
+(9 of 9) and OCC simulation (8 of 8 seeds), and view read-back (10 of 10).
+``make negatives`` showed each of the 15 own checks failing on its bad input.
+The SLVT case first stopped in its prepare step, because the spare gates are
+dont_touch and refuse a new master, and passed once that step left them
+alone.
+
+============================================  =================  =================
+Figure                                        R016               R017
+============================================  =================  =================
+setup at SS, sign-off, ps                     +19.2              +9.2
+hold SS / TT / FF, func and capture, ps       +32.2 / 19.2 / 9.3 +28.2 / 21.4 / 8.9
+hold SS / TT / FF, shift, ps                  +32.2 / 17.8 / 0.8 +28.2 / 21.4 / 8.9
+output hold in shift at FF, ps                met                +8.5
+C loop at SS, ps                              +59.3              +70.3
+clk_core skew and latest arrival at SS, ps    57.3, 322.6        61.9, 311.7
+clk_line, hclk skew at SS, ps                 46.2, 56.0         33.3, 59.3
+scan_en to the farthest SE pin, ps            695.4              671.4
+OCC gates, least margin, ps                   +34.6 (func only)  +11.5 (shift, tclk)
+hold buffers                                  3,624              3,563
+placed cells, logic cells                     39,814, 34,695     40,280, 34,590
+spare cells                                   none               672
+IR drop VDD / VSS, sign-off                   2.54% / 2.30%      2.58% / 2.44%
+power on the workload, mW                     80.3               80.4
+data slew at SS                               within 320 ps      329.3 ps, open
+============================================  =================  =================
+
+The layout of the final database and the clk_core arrivals at SS are shown
+below.
+
+.. image:: r017_routed.png
+   :width: 480
+
+.. image:: r017_clock.png
+   :width: 480
+
+Not Run or Not Checked
+----------------------
+
+R017 was not built from a clean checkout in one run: the stages up to
+detailed routing ran before the ECO change landed (above). No clean-checkout
+run of this flow and no ``signoff run --release`` were made. The trial
+scripts of the clock-layer attempt ran outside the flow. Shift hold was not
+timed again at the tree stage. The spare groups' place against the edge
+strips is not checked, and group 16 stands at x = 2.27 um, inside the west
+strip. The spare flops stay unclocked and out of the chains.

@@ -33,6 +33,7 @@ R013   0affd63  sign-off        +39.6   0      +9.7   0         0    3,731      
 R014   a474056  sign-off        +39.6   0      +9.7   0         0    3,731      35,131.4 (6,060.5)  r014_clean_rebuild.rst
 R015   a163883  sign-off        +39.6   0      +9.7   0         0    3,731      35,131.4 (6,060.5)  r015_views_and_trials.rst
 R016   50452c2  sign-off        +19.2   0      +9.3   0         0    3,624      35,131.4 (5,999.8)  r016_scan_enable_tree.rst
+R017   fae1717  sign-off        +9.2    0      +8.9   0         0    3,563      35,131.4 (6,075.3)  r017_spare_cells.rst
 =====  =======  ==============  ======  =====  =====  ========  ===  =========  ==================  =========================
 
 R012 ran commit 82141a7 with one change to ``flow/lib/test_hold.tcl`` that
@@ -46,7 +47,10 @@ R013 with the lock check run, and its record holds a fourth trial, stopped.
 R015 reran the views and the sign-off command on R014's final database, and
 its record holds two trials to global route, one of which went into the flow.
 R016 built that flow from a clean checkout, and its ECO round and later
-stages ran again after a clock slew step was added.
+stages ran again after a clock slew step was added. R017 adds the
+spare cells, the facing FIFO pair and the second shift hold pass; its
+sign-off left one slew item open (``signoff/pending``), and a rebuild of R016
+on the same machine (R016b in R017's record) gave the reference figures.
 
 RTL Freeze
 ----------

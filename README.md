@@ -8,19 +8,25 @@ pages and evicted flow heads to the storage DMA on a 256-bit AXI4-Stream. It is
 built flat in ASAP7 for clk_core at 1.12 ns (SS, 0.63 V, 100 C) with 12 SRAM
 macros, full scan and two on-chip clock controllers.
 
-<img src="runs/r016_routed.png" width="480" alt="Routed Joliet-CIX, run R016">
+<img src="runs/r017_routed.png" width="480" alt="Routed Joliet-CIX, run R017">
 
-Run R016 is the signed-off block. It built the flow of commit 665ec91, which
-drives scan_en through a buffered tree within the tester's 1.0 ns, from a
-clean checkout and an empty build folder. Its first sign-off failed on clock
-slew at TT at two register pins, so the ECO round gained a clock slew step
-(commit 237c8bd), and the ECO round, final database and views ran again in
-the same folder. `make signoff` at commit 50452c2 then ended in **SIGNOFF
-PASS** (29 passed), with `signoff/pending` empty and every own script
-passing (`runs/r016_scan_enable_tree.rst`); `signoff lock` gives LOCK PASS.
-R016 is therefore not one run from a clean checkout, as R013 and R014 were
-for the earlier flow (`runs/r014_clean_rebuild.rst`). The release tagged
-v1.1 is R011's database.
+Run R017 is the current block. It adds 48 groups of spare cells for
+metal-only fixes, places the two descriptor FIFO macros as a facing pair, and
+gives the ECO round a second shift hold pass (`runs/r017_spare_cells.rst`).
+It was built at 8 threads from an empty build folder with the flow of commit
+30e2a99, and its views are committed at fae1717. Its sign-off ended with one
+open item: a slew of 329.3 ps against 320 ps at one buffer input that the ECO
+round's far-load step placed (`signoff/pending`). R017 is therefore **not
+signed off**. The last run with SIGNOFF PASS is R016 (flow at 665ec91, views
+at 50452c2), and the figures below are R017's unless a row says otherwise.
+
+Releases are named by number, run and commit.
+
+| Release | Run | Commit | Result of `signoff run --release` |
+|---|---|---|---|
+| 1.0 | R009 | 8dfd831 | passed (`runs/r009_shift_hold_eco.rst`) |
+| 1.1 | R011 | 3753372 | passed (`runs/r011_shift_reference.rst`) |
+| 1.2 | none yet | | R017 is its candidate, with the open slew item |
 
 ## RTL freeze
 
@@ -33,28 +39,31 @@ outline.
 ## Targets and results
 
 Each measured figure names the run and commit that produced it. Sign-off
-figures come from `signoff run signoff/joliet_cix.toml` in R016.
+figures come from `signoff run signoff/joliet_cix.toml` on R017's build, with
+its views committed at fae1717.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| clk_core setup at SS, routed, sign-off | 1.12 ns | +19.2 ps in func and capture (+232.3 at TT, +308.4 at FF) | R016, 50452c2 |
-| Hold at SS, TT, FF, sign-off | 0 ps | func and capture +32.2, +19.2, +9.3 ps; shift +32.2, +17.8, +0.8 ps | R016, 50452c2 |
-| Removal and output hold in shift | 0 ps | met at every corner | R016, 50452c2 |
-| Bucket loop (C stage) at SS, routed | 1.12 ns | +59.3 ps slack (`scripts/c_loop_report.tcl`) | R016, 50452c2 |
-| scan_en to every SE pin at SS | 1.0 ns | 695.4 ps (`scripts/scan_enable_report.tcl`) | R016, 50452c2 |
-| OCC enable against the fast clock | 0 ps with the clock uncertainty | least +34.6 ps, hold at FF (`scripts/occ_gating_report.tcl`) | R016, 50452c2 |
-| Core cycles per descriptor, random flows | at most 1.5 | 1.206 (bench `+test=workload`) | R016, 50452c2 |
-| FIFO read to response FIFO | at most 8 core cycles | 6 (RTL assertion on in every run) | R016, 50452c2 |
-| Placed cells | about 50,000 | 39,814: 34,695 logic, 3,624 hold, 598 port, the rest clock buffers, and 5,498 taps | R016, 50452c2 |
-| Starting utilization, aspect | 56%, 1.6:1 | 55.95% after scan swap, 1.599 | R016, 50452c2 |
-| Skew, insertion (own script) | 80 ps, 350 ps | clk_core 57.3 ps and 322.6 ps at SS, clk_line 46.2 and 219.0, hclk 56.0 and 194.1 | R016, 50452c2 |
-| Clock slew at TT, SE slew at SS | 60 ps, 320 ps | every clock and SE pin within the limit | R016, 50452c2 |
-| Chains | at most 700 flops, one domain each | 16 chains, 105 to 524 flops, all flushed on the final netlist | R016, 50452c2 |
-| SLVT share | at most 32% of cells | 2.7% | R016, 50452c2 |
-| Static IR drop, sign-off | 3% per rail | VDD 2.54%, VSS 2.30%, at 80.3 mW | R016, 50452c2 |
-| Static IR drop, flow analysis | 3% per rail | VDD 1.63%, VSS 1.47% | R016, 50452c2 |
-| Routing, DRC, LVS | clean | 0 router violations; DRC passes on the 77 of 384 windows that the command sampled; LVS (traced connectivity, no ASAP7 deck) passes | R016, 50452c2 |
-| Mutants caught, coverage | 26 of 30, 14 of 20; 90% lines and branches | 30 of 30, 19 of 20; 100% lines and branches (99.5% and 98.7% by the main bench alone) | R016, 50452c2 |
+| clk_core setup at SS, routed, sign-off | 1.12 ns | +9.2 ps in func and capture (+222.8 at TT, +307.3 at FF) | R017, fae1717 |
+| Hold at SS, TT, FF, sign-off | 0 ps | func, capture and shift +28.2, +21.4, +8.9 ps | R017, fae1717 |
+| Removal and output hold in shift | 0 ps | removal +41.8 ps, output hold +8.5 ps, both at FF | R017, fae1717 |
+| Bucket loop (C stage) at SS, routed | 1.12 ns | +70.3 ps slack (`scripts/c_loop_report.tcl`) | R017, fae1717 |
+| scan_en to every SE pin at SS | 1.0 ns | 671.4 ps (`scripts/scan_enable_report.tcl`) | R017, fae1717 |
+| OCC output gates in func, capture and shift | 0 ps with the clock uncertainty | least +11.5 ps, tclk-side hold at FF in shift (`scripts/occ_gating_report.tcl`) | R017, fae1717 |
+| Core cycles per descriptor, random flows | at most 1.5 | 1.206 (bench `+test=workload`) | R017, fae1717 |
+| FIFO read to response FIFO | at most 8 core cycles | 6 (RTL assertion on in every run) | R017, fae1717 |
+| Placed cells | about 50,000 | 40,280: 34,590 logic, 3,563 hold, 598 port, 857 clock tree, 672 spare, and 5,666 taps | R017, fae1717 |
+| Spare cells | about 2% of the logic | 672 in 48 groups of 14, all untouched (`scripts/spare_cell_report.tcl`) | R017, fae1717 |
+| Starting utilization, aspect | 56%, 1.6:1 | 55.95% after scan swap, 1.599 | R017, fae1717 |
+| Skew, insertion (own script) | 80 ps, 350 ps | clk_core 61.9 ps and 311.7 ps at SS, clk_line 33.3 and 191.9, hclk 59.3 and 189.0 | R017, fae1717 |
+| Clock slew at TT | 60 ps | 53.5 ps at most | R017, fae1717 |
+| Data slew at SS | 320 ps | **329.3 ps** at `far_slew_011279/A`, the only pin over (open) | R017, fae1717 |
+| Chains | at most 700 flops, one domain each | 16 chains, 105 to 524 flops, all flushed on the final netlist | R017, fae1717 |
+| SLVT share | at most 32% of cells | 2.5% | R017, fae1717 |
+| Static IR drop, sign-off | 3% per rail | VDD 2.58%, VSS 2.44%, at 80.4 mW, both at the low FIFO macro | R017, fae1717 |
+| Static IR drop, flow analysis | 3% per rail | VDD 1.50%, VSS 1.49% | R017, fae1717 |
+| Routing, DRC, LVS | clean | 0 router violations; DRC passes on the 77 of 384 windows that the command sampled; LVS (traced connectivity, no ASAP7 deck) passes | R017, fae1717 |
+| Mutants caught, coverage | 26 of 30, 14 of 20; 90% lines and branches | 30 of 30, 19 of 20; 100% lines and branches (99.5% and 98.7% by the main bench alone) | R017, fae1717 |
 
 Timing through the RAMs rests on their typical-only views, derated 10%, so
 those figures are estimates. The one surviving mutant (106) holds bit 0 of
@@ -65,6 +74,15 @@ until R010, and the bench now checks that `m_axis_tdest` and `m_axis_tlast`
 hold while the port is idle (interface section 4.1).
 
 ## Known weaknesses
+
+- The ECO round's far-load step puts its buffer at the far pins' own place,
+  which cannot help a pin whose own wire is slow: in R017 the repeater
+  `wire10537` read 328.6 ps at its input, and the buffer put in front of it
+  reads 329.3 ps at SS against 320 ps (`signoff/pending`). The net needs its
+  repeater moved toward the driver, or a stronger driver.
+- The spare stage moves a blocked group to the nearest clear point without
+  treating the 3 um edge strips as blocked, so group 16 of R017 stands at
+  x = 2.27 um, inside the west strip that the port buffers use.
 
 - The ECO round's shift session splits nets that keep their extracted
   parasitics, which made its 10 ps of shift hold 9 ps optimistic in R016
@@ -87,7 +105,8 @@ hold while the port is idle (interface section 4.1).
   clock gate, which a plain OpenSTA session leaves unclocked in shift, so a
   view with that pin lost its port budgets on read-back (R015).
 - Every ECO round so far met DRT-1231 on a register pin that no ECO move
-  touches (a D pin up to R015, an SE pin on a scan_en leaf net in R016). The round retries with that net unrouted. A trial in
+  touches (a D pin up to R015, an SE pin on a scan_en leaf net in R016, an
+  SI pin in R017). The round retries with that net unrouted. A trial in
   R013 met the same error at another thread count and with the fill placed
   before routing; the cause in the router is not known.
 - The clock tree is built and trimmed on placement estimates, which take
@@ -186,8 +205,8 @@ simulation. Every flow stage runs at 8 threads, the count at which the run
 records were made.
 
 `make signoff` builds the routed GDS and the hand-off views from a clean
-checkout (77 minutes of flow at 8 threads in R013, on a 15-core
-machine), runs the full sign-off command (15 minutes at `CORES=6`), and
+checkout (77 minutes of flow at 8 threads in R013 on one 15-core machine,
+about 170 minutes in R017 on a slower one), runs the full sign-off command (15 minutes at `CORES=6`), and
 then the own scripts: floorplan check, clock skew and insertion at SS, TT and
 FF, SLVT share, C loop timing, scan_en delay to every SE pin, the OCC output
 gates in func, capture and shift (`scripts/occ_gating_report.tcl`: the fast
