@@ -14,16 +14,17 @@ bus, the clocks, the resets and the test controller meet it on the south
 edge. Its function, ports and registers are given in the Joliet-CIX
 Specification and the Joliet-CIX Interface.
 
-The hand-off views and the sign-off are those of run R016, which rebuilt
-the block from a clean checkout with scan_en driven by a buffered tree
-(commit 665ec91), and whose ECO round and later stages ran again after the
-clock slew step of commit 237c8bd. Its sign-off figures stand in the README
-and in its run record. The tables below were measured on run R011, the
-flow that R013 and R014 repeated byte for byte, and were not measured again
-on R016. Placement, routing and timing differ between the two, so a figure
-of R011 below is an example of the block and not a limit. The outline, the
-pins, the budgets and the grid are the same. Figures that rest on the
-typical-only SRAM views are estimates.
+The hand-off views are those of run R017, which added the spare cells and
+turned the two descriptor FIFO macros to face each other. R017's sign-off
+left one data slew pin over its limit, so the block is not signed off, and
+the last run with SIGNOFF PASS is R016. The sign-off figures stand in the
+README and in the run records. The tables below were measured on R017, on
+its final database and SPEF and on the committed views. The power and the
+static drop (sections 5.2 and 5.3) and the DRC, LVS and view comparison of
+section 8 are those of R011. Placement, routing and timing differ from run
+to run, so a figure below is an example of the block and not a limit. The
+outline, the pins, the budgets and the grid are the same in every run.
+Figures that rest on the typical-only SRAM views are estimates.
 
 
 1 Outline and Placement
@@ -45,13 +46,52 @@ core margin               1.08 um                 on every side
 macros                    12                      10 fakeram_256x128,
                                                   2 fakeregfile_64x64
 macro halo                1.08 um                 inside the core
-utilization (R011)        59.0%                   cells, taps and macros,
-                                                  with 39,717 placed cells
+utilization (R017)        59.1%                   cells, taps and macros,
+                                                  with 40,280 placed cells,
+                                                  672 of them spare
 ========================  ======================  ==========================
 
-The ten large macros stand in one band along the north edge and the two FIFO
-macros at the west end of the logic band. Every macro lies inside the core,
-so nothing of the block reaches beyond the die.
+The ten large macros stand in one band along the north edge as five facing
+pairs, and the two FIFO macros form a sixth pair halfway up the logic band,
+near its west end. In each pair the west macro is mirrored (MY), so that the
+pin edges of the two macros face each other across a channel of 10.0 um.
+Every macro lies inside the core, so nothing of the block reaches beyond the
+die. The places of R017 are listed below in block coordinates, with the
+origin at the south-west corner of the die.
+
+===================================  =================  ======  ==================  ==================
+Macro                                Master             Orient  x (um)              y (um)
+===================================  =================  ======  ==================  ==================
+u_bucket_engine.u_bank0.u_macro      fakeram_256x128    MY      1.080 to 17.800     64.800 to 148.800
+u_bucket_engine.u_bank1.u_macro      fakeram_256x128    R0      27.810 to 44.530    64.800 to 148.800
+u_bucket_engine.u_bank2.u_macro      fakeram_256x128    MY      45.576 to 62.296    64.800 to 148.800
+u_bucket_engine.u_bank3.u_macro      fakeram_256x128    R0      72.306 to 89.026    64.800 to 148.800
+u_index_builder.u_leaf_a0.u_macro    fakeram_256x128    MY      90.072 to 106.792   64.800 to 148.800
+u_index_builder.u_leaf_a1.u_macro    fakeram_256x128    R0      116.802 to 133.522  64.800 to 148.800
+u_index_builder.u_leaf_b0.u_macro    fakeram_256x128    MY      134.568 to 151.288  64.800 to 148.800
+u_index_builder.u_leaf_b1.u_macro    fakeram_256x128    R0      161.298 to 178.018  64.800 to 148.800
+u_index_builder.u_level1.u_macro     fakeram_256x128    MY      179.064 to 195.784  64.800 to 148.800
+u_index_builder.u_level2.u_macro     fakeram_256x128    R0      205.794 to 222.514  64.800 to 148.800
+u_desc_fifo.u_regfile_low.u_macro    fakeregfile_64x64  MY      12.150 to 20.510    19.440 to 47.440
+u_desc_fifo.u_regfile_high.u_macro   fakeregfile_64x64  R0      30.510 to 38.870    19.440 to 47.440
+===================================  =================  ======  ==================  ==================
+
+Up to R016 the FIFO macros stood back to back, each with its pins facing
+away from the other. From R017 both ports of both macros open into the
+channel between them (x = 20.51 to 30.51 um), where the write registers of
+the line side and the read registers of the core side stand, so no FIFO net
+passes the other macro. The low macro holds bits 63:0. Each channel, the
+FIFO channel included, carries a soft placement blockage.
+
+From R017 the logic band also holds 48 groups of spare cells, 672 cells in
+all, for a later fix in metal only. The groups stand on a grid of 16 by 3 at
+a pitch of about 14.4 by 18.9 um, in three rows near y = 13.5, 32 and 52 um,
+and the three groups whose grid points fell on the FIFO pair stand beside
+it. Each group holds the 14 cells listed in the Joliet-CIX Specification,
+section 6.5, with every input tied low and every output open. The spare
+cells switch nothing and have no timing path, and the spare flops are in no
+scan chain. ``scripts/spare_cell_report.tcl`` found every group whole and
+untouched on the final database of R017.
 
 1.2 Layers
 ----------
@@ -59,11 +99,11 @@ so nothing of the block reaches beyond the die.
 Signals use M1 to M7. The power grid uses M1 and M2 rails, M5, M6 and M7
 straps, and M8 and M9 for power only. Over the macros, M5 straps at 2.16 um
 cross the macros' own M4 supply strips. The abstract obstructs M1 to M9 and
-the implant layers over the whole block from y = 0 to y = 149.843 um, so the
-chip routes nothing across the block below the Pad layer. V9 and the Pad
-layer are free above it. The top of the obstruction follows the highest
-routed shape, so its figure can move by some tens of nanometres from one
-run to the next.
+the implant layers over the whole block from y = 0 to y = 149.795 um in
+R017's abstract, so the chip routes nothing across the block below the Pad
+layer. V9 and the Pad layer are free above it. The top of the obstruction
+follows the highest routed shape, so its figure moves from one run to the
+next, by up to 0.2 um between R011, R016 and R017.
 
 1.3 Abutment
 ------------
@@ -71,7 +111,7 @@ run to the next.
 The pins sit on the west, east and south edges and reach at most 0.2 um into
 the block. On these three edges a neighbour must leave a channel wide enough
 for the chip wires to the pins (section 2.1). The north edge carries no pin,
-and the block holds no shape within 0.547 um of it (R011's abstract), so a
+and the block holds no shape within 0.595 um of it (R017's abstract), so a
 neighbour can abut there under its own spacing rules.
 
 
@@ -84,26 +124,26 @@ neighbour can abut there under its own spacing rules.
 The pins are grouped by interface below, with the worst setup and hold slack
 of each group in func. The budgets count from the mean clock arrival at the
 port registers, with zero minimum delay. A positive slack means that the
-budget is met. The slacks were measured on the final database of run R011
-(flow at commit f834836) with its SPEF and the func constraints, one corner a
-session, by ``scripts/port_slack_report.tcl``.
+budget is met. The slacks were measured on the final database of run R017
+with its SPEF and the func constraints, one corner a session, by
+``scripts/port_slack_report.tcl``.
 
 ==============================  ===  ====  =====  =======  ========  =======  =============  =============
-Ports                           Dir  Bits  Edge   Layer    Clock     Budget   SS (R011) ps   FF (R011) ps
+Ports                           Dir  Bits  Edge   Layer    Clock     Budget   SS (R017) ps   FF (R017) ps
                                                                               setup / hold   setup / hold
 ==============================  ===  ====  =====  =======  ========  =======  =============  =============
-desc_valid, desc_data           in   129   west   M4       clk_line  560 ps   +457 / +64     +573 / +13
-desc_ready                      out  1     west   M4       clk_line  580 ps   +472 / +143    +563 / +75
-resp_ready                      in   1     west   M4       clk_line  560 ps   +91 / +98      +393 / +32
-resp_valid, resp_data           out  49    west   M4       clk_line  640 ps   +317 / +149    +466 / +75
-m_axis_tready                   in   1     east   M6       clk_core  450 ps   +75 / +85      +305 / +20
-m_axis outputs                  out  292   east   M4, M6   clk_core  450 ps   +308 / +133    +469 / +66
-AHB inputs                      in   53    south  M7       hclk      2.0 ns   +744 / +41     +891 / +11
-AHB outputs                     out  34    south  M7       hclk      2.0 ns   +1549 / +241   +1725 / +113
-test_mode, scan_en, test_occ    in   5     south  M5       tclk      4.0 ns   +5792 / +73    +5902 / +21
-scan_in                         in   16    south  M7       tclk      4.0 ns   +5752 / none   +5883 / none
-scan_out                        out  16    south  M7       tclk      4.0 ns   +5690 / +355   +5855 / +199
-rst_core_n, rst_line_n          in   2     south  M5, M7   none      1.12 ns  +891 / none    +967 / none
+desc_valid, desc_data           in   129   west   M4       clk_line  560 ps   +480 / +55     +578 / +13
+desc_ready                      out  1     west   M4       clk_line  580 ps   +459 / +155    +561 / +78
+resp_ready                      in   1     west   M4       clk_line  560 ps   +100 / +124    +356 / +50
+resp_valid, resp_data           out  49    west   M4       clk_line  640 ps   +260 / +162    +450 / +77
+m_axis_tready                   in   1     east   M6       clk_core  450 ps   +45 / +126     +307 / +45
+m_axis outputs                  out  292   east   M4, M6   clk_core  450 ps   +280 / +131    +459 / +65
+AHB inputs                      in   53    south  M7       hclk      2.0 ns   +766 / +41     +902 / +13
+AHB outputs                     out  34    south  M7       hclk      2.0 ns   +1562 / +229   +1735 / +105
+test_mode, scan_en, test_occ    in   5     south  M5       tclk      4.0 ns   +5786 / +72    +5899 / +19
+scan_in                         in   16    south  M7       tclk      4.0 ns   +5745 / none   +5879 / none
+scan_out                        out  16    south  M7       tclk      4.0 ns   +5715 / +344   +5867 / +192
+rst_core_n, rst_line_n          in   2     south  M5, M7   none      1.12 ns  +828 / none    +932 / none
 clk_core, clk_line, hclk, tclk  in   4     south  M5       own       none     none           none
 ==============================  ===  ====  =====  =======  ========  =======  =============  =============
 
@@ -159,21 +199,27 @@ should deliver clk_line to the front end and to the block pin with the same
 latency, and clk_core to the DMA and to the block pin likewise. The limits
 are 350 ps of insertion delay and 80 ps of skew in each domain.
 
-The table below gives the earliest and latest arrival of run R011 without OCV
+The table below gives the earliest and latest arrival of run R017 without OCV
 derates, from the project's clock report (``scripts/clock_report.tcl``) on the
 final database and its SPEF.
 
 =========  ======  ===================  ===================  ===================  =====================
-Clock      Sinks   SS (R011) ps         TT (R011) ps         FF (R011) ps         Skew SS / TT / FF
+Clock      Sinks   SS (R017) ps         TT (R017) ps         FF (R017) ps         Skew SS / TT / FF
 =========  ======  ===================  ===================  ===================  =====================
-clk_core   7,361   263.0 to 328.2       209.7 to 271.4       181.4 to 241.2       65.2 / 61.7 / 59.9
-clk_line   241     163.6 to 205.2       130.2 to 170.2       112.8 to 152.2       41.6 / 39.9 / 39.4
-hclk       107     134.9 to 180.0       101.0 to 143.4       82.9 to 124.0        45.1 / 42.5 / 41.1
+clk_core   7,361   249.8 to 311.7       201.1 to 256.8       174.8 to 228.6       61.9 / 55.7 / 53.8
+clk_line   241     158.6 to 191.9       125.9 to 157.0       108.7 to 138.8       33.3 / 31.1 / 30.1
+hclk       107     129.7 to 189.0       96.0 to 151.4        78.1 to 131.5        59.3 / 55.4 / 53.4
 =========  ======  ===================  ===================  ===================  =====================
 
 Every domain meets both limits at every corner. The latest clk_core sinks
-are the registers at the east end of the logic band and beside the macro
-band, and the earliest those next to the root buffer.
+are the eviction queue registers of the egress packer, in the east half of
+the logic band below the macro band, and the earliest the read pointer
+synchronizer of the response FIFO and the read pointer of the descriptor
+FIFO, in its west half. The latest hclk sink is the first stage of the
+core reset synchronizer of the AHB domain (u_reset_core_ahb), which stands
+in the channel between the two interior level macros, far from the AHB
+block. It arrives 32 ps after every other hclk sink at SS, and without it
+the hclk skew at SS would be 28 ps.
 
 The OCC control registers are clocked ahead of the OCC, on a buffer of their
 own that the port buffer drives, so that neither the pin nor the tree root
@@ -341,23 +387,27 @@ latency inside the block. write_timing_model gives the two supply pins as
 signal inputs, and the script turns them into pg_pin groups on the corner's
 voltage.
 
-The model holds the arcs below.
+The models of R017 hold the arcs below, the same at every corner.
 
 ===============================  ================================================
 Ports                            Arcs
 ===============================  ================================================
-desc, resp, m_axis, AHB inputs   setup and hold to their clock
-outputs                          clock-to-output tables over the load
+desc, resp, m_axis, AHB inputs   setup and hold to their clock, and for hresetn
+                                 also to clk_core
+outputs                          clock-to-output tables over the load, for
+                                 scan_out to each functional clock
 clk_core, clk_line, hclk         minimum and maximum clock tree path
 rst_core_n, rst_line_n           setup to each domain's clock, from their bound
-scan_in, test_occ                setup to the functional clocks
+scan_in                          setup to the functional clocks
+test_occ                         setup and hold to the clock of each OCC that
+                                 the input reaches
 scan_en, test_mode               none
 tclk, htrans[0]                  none
 ===============================  ================================================
 
-The maximum clock tree path at SS is 318.9 ps for clk_core, 196.0 ps for
-clk_line and 170.6 ps for hclk, and the minimum 31.8, 47.0 and 119.1 ps
-(R011, rising edge). A chip tree is balanced to the insertion delays of
+The maximum clock tree path at SS is 302.4 ps for clk_core, 182.6 ps for
+clk_line and 179.6 ps for hclk, and the minimum 33.1, 44.1 and 114.0 ps
+(R017, rising edge). A chip tree is balanced to the insertion delays of
 section 3.2, not to the minimum figures.
 
 6.3 What the Model Leaves Out
@@ -374,14 +424,14 @@ block are not in the model, and the block's own sign-off covers them.
 6.4 Read-Back
 -------------
 
-Each view of run R011 was read back by ``scripts/view_readback.sh`` (``make
+Each view of run R017 was read back by ``scripts/view_readback.sh`` (``make
 readback``, also run by ``make signoff``), from the project's root, in plain
 sessions that source nothing of the flow. The SDC views were read on the
-routed netlist with the kit's SS Liberty files and the R011 SPEF. The script
+routed netlist with the kit's SS Liberty files and the R017 SPEF. The script
 takes its expected figures from the final database.
 
 =======================  =========================================  ================================
-View                     Command                                    Result (R011)
+View                     Command                                    Result (R017)
 =======================  =========================================  ================================
 each Liberty file        sta: read_liberty FILE                     no warning, one cell, 36 ports
                                                                     with 603 signal bits, as the
@@ -399,39 +449,44 @@ check_setup reports, and the script does not judge:
 
 * in func and capture, the two resets without an input delay, since they
   carry a bound of one core period instead;
+* in func and capture, 48 unclocked register clock pins, those of the spare
+  flops, which are tied low;
 * in func and capture, 7,707 and 7,600 register clock pins with multiple
-  clocks. In func, ``all_registers -clock tclk`` returns 7,707 registers,
-  the same count, while ``get_property clocks`` gives one clock at each pin
-  sampled (clk_core, clk_line or hclk; clk_core alone at the OCC output),
-  and ``report_checks -path_group tclk`` finds no path. This points to
-  structural searches that follow tclk through the tclk inputs of the OCC
+  clocks. In func on R011, ``all_registers -clock tclk`` returned 7,707
+  registers, the same count, while ``get_property clocks`` gave one clock at
+  each pin sampled (clk_core, clk_line or hclk, and clk_core alone at the OCC
+  output), and ``report_checks -path_group tclk`` found no path. This points
+  to structural searches that follow tclk through the tclk inputs of the OCC
   output gates and the hclk mux, which the mode's case analysis closes for
-  timing; it was not traced further. The sign-off command's clock and
+  timing. It was not traced further. The sign-off command's clock and
   constraint checks pass;
-* in shift, 24 unclocked OCC control registers, whose fast clocks are held
-  at 0 there, and 12,645 unconstrained endpoints: with scan_en held at 1,
-  OpenSTA passes no clock edge through the clock gates, so the registers
-  behind them go untimed in a plain session. The sign-off command times
-  them.
+* in shift, 72 unclocked register clock pins, those of the 24 OCC control
+  registers, whose fast clocks are held at 0 there, and of the 48 spare
+  flops;
+* in shift, 12,645 unconstrained endpoints. With scan_en held at 1, OpenSTA
+  passes no clock edge through the clock gates, so the registers behind them
+  go untimed in a plain session. The sign-off command times them.
 
 Each SDC view was then timed at SS, and its worst slack is compared below
-with the sign-off run of R011. The script fails if func or capture differ
-by more than 0.5 ps.
+with the slack check of the sign-off command on R017 (``signoff run
+signoff/joliet_cix.toml --only slack``). The script fails if func or capture
+differ by more than 0.5 ps.
 
 =======  ===============  ===============  ===============  ===============
 Mode     Setup, view      Setup, sign-off  Hold, view       Hold, sign-off
 =======  ===============  ===============  ===============  ===============
-func     +39.6 ps         +39.6 ps         +34.1 ps         +34.1 ps
-capture  +39.6 ps         +39.6 ps         +34.1 ps         +34.1 ps
-shift    +4827.8 ps       +4805.0 ps       +48.3 ps         +34.1 ps
+func     +9.2 ps          +9.2 ps          +28.2 ps         +28.2 ps
+capture  +9.2 ps          +9.2 ps          +28.2 ps         +28.2 ps
+shift    +4841.4 ps       +4806.7 ps       +42.0 ps         +28.2 ps
 =======  ===============  ===============  ===============  ===============
 
-The shift view counts every budget from u_bucket_engine.flush_slot[2]_reg/CLK,
-the reference pin that the view's session resolved for the mean tclk arrival
-with scan_en held at 1, which leaves the gated registers out of the mean
-(R011 record). The sign-off command resolves a later pin, so the view's port
-figures differ from the sign-off's, by 14.2 ps for hold at SS in R011, and
-the view's shift figures are not a sign-off.
+The shift view of R017 counts every budget from
+u_response_fifo.u_read_pointer_sync.stages[1]_reg/CLK, the reference pin that
+the view's session resolved for the mean tclk arrival with scan_en held at 1,
+which leaves the gated registers out of the mean (R011 record). The sign-off
+command resolves a later pin and times the registers behind the clock gates,
+so the view's shift figures differ from the sign-off's, by 13.8 ps for hold
+at SS in R017, and are not a sign-off.
 
 Each SDC view states its units (ps and fF) on its second line and sources no
 other file. It names the block's internal pins as reference pins and for case
@@ -462,19 +517,20 @@ capture  1          0        clk_core or clk_line through its OCC, one
 ---------------
 
 The block has 16 chains, each in one clock domain, as listed below. Chain n
-runs from scan_in[n] to scan_out[n]. The OCC registers and the reset
-synchronizer flops are in no chain.
+runs from scan_in[n] to scan_out[n]. The OCC registers, the reset
+synchronizer flops and the 48 spare flops are in no chain. The lengths were
+traced on the final database of R017 by ``scripts/check_floorplan.tcl``.
 
 =====  ========  ==============  ===========  ============
-Chain  Domain    Length (R011)   Input        Output
+Chain  Domain    Length (R017)   Input        Output
 =====  ========  ==============  ===========  ============
 0      clk_line  235             scan_in[0]   scan_out[0]
 1      clk_core  523             scan_in[1]   scan_out[1]
 2      clk_core  524             scan_in[2]   scan_out[2]
 3      clk_core  524             scan_in[3]   scan_out[3]
 4      clk_core  524             scan_in[4]   scan_out[4]
-5      clk_core  524             scan_in[5]   scan_out[5]
-6      hclk      105             scan_in[6]   scan_out[6]
+5      hclk      105             scan_in[5]   scan_out[5]
+6      clk_core  524             scan_in[6]   scan_out[6]
 7      clk_core  524             scan_in[7]   scan_out[7]
 8      clk_core  524             scan_in[8]   scan_out[8]
 9      clk_core  524             scan_in[9]   scan_out[9]
@@ -486,7 +542,10 @@ Chain  Domain    Length (R011)   Input        Output
 15     clk_core  524             scan_in[15]  scan_out[15]
 =====  ========  ==============  ===========  ============
 
-A full load or unload takes 524 tclk cycles in R011, 5.24 us at 10 ns.
+A full load or unload takes 524 tclk cycles in R017, 5.24 us at 10 ns. The
+chains are stitched after global placement, so the number of the hclk chain
+follows the placement. It is chain 5 in R017 and was chain 6 in R011, so the
+test program must take the chain map of the released netlist.
 
 7.3 OCC Programming
 -------------------
@@ -524,7 +583,7 @@ Step  Action
 1     Raise test_mode with tclk low, and wait at least 20 ns before
       the first tclk pulse, while the fast side of each OCC stops.
 2     Raise scan_en, set the test_occ inputs, and shift as many tclk
-      cycles as the longest chain has flops (524 in R011).
+      cycles as the longest chain has flops (524 in R017).
 3     For a fast capture, drop scan_en with tclk low and keep tclk
       low. The pulses end within 8 cycles of the slower fast clock
       (10.24 ns).
@@ -537,47 +596,54 @@ Step  Action
 7.5 Test-Mode Timing
 --------------------
 
-The test modes meet every timing check of the sign-off run of R011 at SS, TT
-and FF, with the OCC enables held by case analysis. Their worst slacks are
+The test modes meet every slack check of the sign-off command on R017 at SS,
+TT and FF, with the OCC enables held by case analysis. Their worst slacks are
 listed below. The hold of scan_in is checked in shift only, because scan_en
 is held low in func and capture, so no scan flop selects its SI pin.
 
 ==========================  ==========================  =====================================
-Item                        Slack (R011)                Note
+Item                        Slack (R017)                Note
 ==========================  ==========================  =====================================
-setup, shift                +4805.0 ps at SS            10 ns tclk, 4.0 ns port budgets
-hold, shift                 +34.1 / +20.6 / +6.7 ps     SS / TT / FF, the least margin of the
-                                                        block (scan_in[11] at FF)
-setup, capture              +39.6 ps at SS              the func paths
-hold, capture               +34.1 / +20.6 / +9.7 ps     SS / TT / FF
-removal and output hold     met                         every corner, shift and capture
+setup, shift                +4806.7 ps at SS            10 ns tclk, 4.0 ns port budgets
+hold, shift                 +28.2 / +21.4 / +8.9 ps     SS / TT / FF
+setup, capture              +9.2 ps at SS               the func paths
+hold, capture               +28.2 / +21.4 / +8.9 ps     SS / TT / FF
+removal                     +41.8 ps at FF              shift, the least of the three corners
+output hold                 +8.5 ps at FF               shift, resp_data[11], the least
+                                                        margin of the block
 ==========================  ==========================  =====================================
+
+The worst setup path in func and capture runs in the bucket loop, from the
+compared tag (u_bucket_engine.c_tag) to the enable of a clock gate, which
+sees its clock one stage ahead of the registers.
 
 
 8 Verification Status
 =====================
 
 The checks below were run on R011 and again in R013 and R014, or were not
-run. All three full sign-off runs ended in SIGNOFF PASS.
+run. All three full sign-off runs ended in SIGNOFF PASS. On R017 the slack
+check of the sign-off command and the view read-back were run, and the other
+rows are those of R011.
 
 ==============================  ===============  =====================================================
-Check                           Run              Result and limits of the check (R011)
+Check                           Run              Result and limits of the check
 ==============================  ===============  =====================================================
-DRC                             sampled          Clean on the 77 of 384 windows that the sign-off
-                                                 command drew. 47,616 markers of 17 rules that stock
-                                                 blocks break too are not judged. The rest of the die
-                                                 is unchecked.
-LVS                             connectivity     Pass. The kit has no LVS deck, so the GDS metal was
-                                                 traced to the cell pins and no device was extracted.
-                                                 The macros are black boxes.
+DRC                             sampled          Clean in R011 on the 77 of 384 windows that the
+                                                 sign-off command drew. 47,616 markers of 17 rules
+                                                 that stock blocks break too are not judged. The
+                                                 rest of the die is unchecked.
+LVS                             connectivity     Pass in R011. The kit has no LVS deck, so the GDS
+                                                 metal was traced to the cell pins and no device was
+                                                 extracted. The macros are black boxes.
 antenna                         not run          The kit has no antenna rules.
-setup and hold                  yes              Pass in func, shift and capture at SS, TT and FF,
-                                                 as in sections 2.1 and 7.5. Paths through the
-                                                 macros are estimates.
-power and IR drop               yes              Estimates, since the macro power rests on the kit
-                                                 views and the allowance.
-view read-back                  yes              Section 6.4.
-committed views against built   yes              Pass on all seven views.
+setup and hold                  yes              Pass in R017 in func, shift and capture at SS, TT
+                                                 and FF, as in sections 2.1 and 7.5. Paths through
+                                                 the macros are estimates.
+power and IR drop               yes              Estimates in R011, since the macro power rests on
+                                                 the kit views and the allowance.
+view read-back                  yes              Pass in R017, section 6.4.
+committed views against built   yes              Pass on all seven views in R011.
 chip timing with the model      not run          No top has read the model against a flat netlist of
                                                  the four instances.
 ==============================  ===============  =====================================================
