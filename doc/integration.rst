@@ -19,9 +19,9 @@ turned the two descriptor FIFO macros to face each other. R017's sign-off
 left one data slew pin over its limit, so the block is not signed off, and
 the last run with SIGNOFF PASS is R016. The sign-off figures stand in the
 README and in the run records. The tables below were measured on R017, on
-its final database and SPEF and on the committed views. The power and the
-static drop (sections 5.2 and 5.3) and the DRC, LVS and view comparison of
-section 8 are those of R011. Placement, routing and timing differ from run
+its final database and SPEF and on the committed views, and the power, the
+static drop and the checks of section 8 come from R017's sign-off run.
+Placement, routing and timing differ from run
 to run, so a figure below is an example of the block and not a limit. The
 outline, the pins, the budgets and the grid are the same in every run.
 Figures that rest on the typical-only SRAM views are estimates.
@@ -304,25 +304,26 @@ VSS    M9     11      1.6 um  21.6 um  x = 2.28 to 219.88 um,
 5.2 Power
 ---------
 
-The power below was computed by the sign-off run of R011 on the sustained
+The power below was computed by the sign-off run of R017 on the sustained
 workload of the testbench (func, TT, with the extracted parasitics). The
 macro figures are estimates, because the kit views of both macros carry
-typical timing and power only.
+typical timing and power only. The parts are summed from the command's
+per-instance power table.
 
 ==================================================  ============
-Part                                                Power (R011)
+Part                                                Power (R017)
 ==================================================  ============
 standard cells, clock tree included                 13.0 mW
-clock tree alone                                    4.8 mW
+clock tree alone                                    4.6 mW
 macros by their kit Liberty views                   35.5 mW
 macro allowance, 10 x 3 mW and 2 x 1 mW             32.0 mW
-total                                               80.5 mW
+total                                               80.4 mW
 ==================================================  ============
 
 The macro power is counted as the sum of the kit views' own figures and the
 specification's allowance, 67.5 mW in all. The flow's own analysis, at
 its default activity and with the allowance in place of the kit views'
-macro power, gives 37.3 mW, of which 32.0 mW is the allowance.
+macro power, gives 37.5 mW, of which 32.0 mW is the allowance.
 
 5.3 Static IR Drop
 ------------------
@@ -333,15 +334,15 @@ pins adds to it, so the chip budget must cover the sum. The limit is 3% of the
 supply on each rail.
 
 =====  ==========================  ==========================
-Rail   Sign-off, 80.5 mW (R011)    Flow analysis, 37.3 mW
-                                   (R011)
+Rail   Sign-off, 80.4 mW (R017)    Flow analysis, 37.5 mW
+                                   (R017)
 =====  ==========================  ==========================
-VDD    2.54% (17.8 mV)             1.49% (9.4 mV)
-VSS    2.30% (16.1 mV)             1.57% (9.9 mV)
+VDD    2.58% (18.1 mV)             1.50% (9.4 mV)
+VSS    2.44% (17.1 mV)             1.49% (9.4 mV)
 =====  ==========================  ==========================
 
 Both rails meet the limit. Their worst sign-off point lies on the
-low-address FIFO macro (u_desc_fifo.u_regfile_low.u_macro, at 19.3, 33.36 um).
+low-address FIFO macro (u_desc_fifo.u_regfile_low.u_macro, at 16.33, 33.36 um).
 
 
 6 Timing Model and Views
@@ -621,29 +622,28 @@ sees its clock one stage ahead of the registers.
 8 Verification Status
 =====================
 
-The checks below were run on R011 and again in R013 and R014, or were not
-run. All three full sign-off runs ended in SIGNOFF PASS. On R017 the slack
-check of the sign-off command and the view read-back were run, and the other
-rows are those of R011.
+The checks below were run by R017's sign-off, or were not run. That run
+passed every check but one data slew pin, which the README lists as open,
+so R017 is not signed off.
 
 ==============================  ===============  =====================================================
 Check                           Run              Result and limits of the check
 ==============================  ===============  =====================================================
-DRC                             sampled          Clean in R011 on the 77 of 384 windows that the
-                                                 sign-off command drew. 47,616 markers of 17 rules
+DRC                             sampled          Clean in R017 on the 77 of 384 windows that the
+                                                 sign-off command drew. 49,011 markers of 16 rules
                                                  that stock blocks break too are not judged. The
                                                  rest of the die is unchecked.
-LVS                             connectivity     Pass in R011. The kit has no LVS deck, so the GDS
+LVS                             connectivity     Pass in R017. The kit has no LVS deck, so the GDS
                                                  metal was traced to the cell pins and no device was
                                                  extracted. The macros are black boxes.
 antenna                         not run          The kit has no antenna rules.
 setup and hold                  yes              Pass in R017 in func, shift and capture at SS, TT
                                                  and FF, as in sections 2.1 and 7.5. Paths through
                                                  the macros are estimates.
-power and IR drop               yes              Estimates in R011, since the macro power rests on
+power and IR drop               yes              Estimates in R017, since the macro power rests on
                                                  the kit views and the allowance.
 view read-back                  yes              Pass in R017, section 6.4.
-committed views against built   yes              Pass on all seven views in R011.
+committed views against built   yes              Pass on all seven views in R017.
 chip timing with the model      not run          No top has read the model against a flat netlist of
                                                  the four instances.
 ==============================  ===============  =====================================================
