@@ -80,14 +80,15 @@ hold while the port is idle (interface section 4.1).
   `wire10537` read 328.6 ps at its input, and the buffer put in front of it
   reads 329.3 ps at SS against 320 ps (`signoff/pending`). The net needs its
   repeater moved toward the driver, or a stronger driver.
-- The pin-register rule of global placement moves every register on a net
-  that reaches a macro pin, tie nets included. The first stages of the reset
-  synchronizers, whose D pins share the tie-high net with macro pins, stand
-  in the level-macro channel at about (203, 113) um in R017, up to 180 um
-  from their second stages in the FIFO channel at about (22, 43) um. Their
-  paths meet timing, but the settling time of each synchronizer shrinks by
-  that wire, and the hclk skew (59.3 ps) comes mostly from that one sink.
-  The rule should skip nets driven by tie cells.
+- The pin-register rule of global placement (`flow/lib/global_place.tcl`)
+  also follows the macro clock pins, whose net is still the unbuffered root
+  clock net there, so registers and clock gates on that net are moved beside
+  a macro clock pin. In R017 the first stages of the reset synchronizers
+  stand in the level-macro channel at about (203, 113) um and their second
+  stages in the FIFO channel at about (22, 43) um, up to 180 um apart. Their
+  paths meet timing, but each synchronizer loses settling time to that wire,
+  and the hclk skew (59.3 ps) comes mostly from one such sink. R016 had the
+  same rule. The rule should skip clock pins.
 - The spare stage moves a blocked group to the nearest clear point without
   treating the 3 um edge strips as blocked, so group 16 of R017 stands at
   x = 2.27 um, inside the west strip that the port buffers use.
