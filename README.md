@@ -92,7 +92,6 @@ hold while the port is idle (interface section 4.1).
 - The spare stage moves a blocked group to the nearest clear point without
   treating the 3 um edge strips as blocked, so group 16 of R017 stands at
   x = 2.27 um, inside the west strip that the port buffers use.
-
 - The ECO round's shift session splits nets that keep their extracted
   parasitics, which made its 10 ps of shift hold 9 ps optimistic in R016
   (`runs/r017_spare_cells.rst`). Its second pass on re-read parasitics is
@@ -121,7 +120,8 @@ hold while the port is idle (interface section 4.1).
 - The clock tree is built and trimmed on placement estimates, which take
   every clock net on M5, while the routed leaf nets run about three
   quarters of their length on M2 and M3 (`make clock-routes`). The spread
-  of clk_core grows from 34.5 ps there to 56.3 ps at global route in R016.
+  of clk_core grows from 34.5 ps there to 56.3 ps at global route in R016,
+  and from 54.5 to 56.9 ps in R017.
   Three attempts to balance on global-route parasitics or a closer estimate
   were worse: a trim at global route (R007, and in R013 within incremental
   routing) stopped the next repair with EST-0104 and widened the spread, and
