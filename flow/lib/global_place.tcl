@@ -16,6 +16,11 @@ global_placement -timing_driven -routability_driven -density $place_density
 # A register wired straight to a macro pin moves beside that pin, just outside
 # the halo. The placer kept it out of the channel, and the legalizer at the
 # next stage puts it on a row there.
+proc is_tie_net {net} {
+    set driver [$net getFirstOutput]
+    return [expr {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]}]
+}
+
 set moved [dict create]
 foreach macro [[ord::get_db_block] getInsts] {
     if {![$macro isBlock]} {
@@ -27,6 +32,13 @@ foreach macro [[ord::get_db_block] getInsts] {
     foreach pin [$macro getITerms] {
         set net [$pin getNet]
         if {[[$pin getMTerm] getSigType] ne "SIGNAL" || $net eq "NULL"} {
+            continue
+        }
+
+        # The clock pins sit on the root clock net, which is held here, and
+        # a tie net reaches registers anywhere. Followed, they pulled the
+        # reset synchronizers beside the macros (R017).
+        if {[$net isDoNotTouch] || [is_tie_net $net]} {
             continue
         }
         set pin_box [$pin getBBox]

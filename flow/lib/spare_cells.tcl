@@ -180,8 +180,8 @@ proc place_group {group centre_x centre_y masters} {
 }
 
 set search_offsets {}
-for {set dx -20} {$dx <= 20} {incr dx} {
-    for {set dy -20} {$dy <= 20} {incr dy} {
+for {set dx -30} {$dx <= 30} {incr dx} {
+    for {set dy -30} {$dy <= 30} {incr dy} {
         lappend search_offsets [list [ord::microns_to_dbu $dx] [ord::microns_to_dbu $dy] [expr {$dx * $dx + $dy * $dy}]]
     }
 }
@@ -197,14 +197,20 @@ for {set row_index 0} {$row_index < $rows} {incr row_index} {
         set centre_y [expr {$region_y0 + round(($row_index + 0.5) * $pitch_y)}]
 
         # A centre on a keep-out or another group moves to the nearest point,
-        # on a 1 um grid, from which the group's span is clear
-        set half [ord::microns_to_dbu 4.5]
+        # on a 1 um grid, from which the group's span is clear and inside the
+        # region
+        set half_x [ord::microns_to_dbu 4.5]
+        set half_y [ord::microns_to_dbu 1.5]
         set found ""
         foreach offset $search_offsets {
             lassign $offset dx dy
             set x [expr {$centre_x + $dx}]
             set y [expr {$centre_y + $dy}]
-            set span [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
+            set span [list [expr {$x - $half_x}] [expr {$y - $half_y}] [expr {$x + $half_x}] [expr {$y + $half_y}]]
+            if {[lindex $span 0] < $region_x0 || [lindex $span 2] > $region_x1
+                || [lindex $span 1] < $region_y0 || [lindex $span 3] > $region_y1} {
+                continue
+            }
             set clear 1
             foreach keep_out [concat $keep_outs $group_spans] {
                 if {[overlaps $span $keep_out]} {
@@ -219,7 +225,7 @@ for {set row_index 0} {$row_index < $rows} {incr row_index} {
             }
         }
         if {$found eq ""} {
-            utl::error FLW 41 "Spare group $group: no clear place within 20 um of ([um $centre_x], [um $centre_y]) um."
+            utl::error FLW 41 "Spare group $group: no clear place within 30 um of ([um $centre_x], [um $centre_y]) um."
         }
         lassign $found centre_x centre_y
 

@@ -10,7 +10,10 @@ macros, full scan and two on-chip clock controllers.
 
 <img src="runs/r017_routed.png" width="480" alt="Routed Joliet-CIX, run R017">
 
-Run R017 is the current block. It adds 48 groups of spare cells for
+Run R017 is the current block. The flow at the head of the repository also
+carries two placement fixes made after R017 (see Known weaknesses), which
+have run only through the spare stage, so a rebuild differs from R017's
+views until the next full run. It adds 48 groups of spare cells for
 metal-only fixes, places the two descriptor FIFO macros as a facing pair, and
 gives the ECO round a second shift hold pass (`runs/r017_spare_cells.rst`).
 It was built at 8 threads from an empty build folder with the flow of commit
@@ -81,17 +84,20 @@ hold while the port is idle (interface section 4.1).
   reads 329.3 ps at SS against 320 ps (`signoff/pending`). The net needs its
   repeater moved toward the driver, or a stronger driver.
 - The pin-register rule of global placement (`flow/lib/global_place.tcl`)
-  also follows the macro clock pins, whose net is still the unbuffered root
-  clock net there, so registers and clock gates on that net are moved beside
-  a macro clock pin. In R017 the first stages of the reset synchronizers
-  stand in the level-macro channel at about (203, 113) um and their second
-  stages in the FIFO channel at about (22, 43) um, up to 180 um apart. Their
-  paths meet timing, but each synchronizer loses settling time to that wire,
-  and the hclk skew (59.3 ps) comes mostly from one such sink. R016 had the
-  same rule. The rule should skip clock pins.
-- The spare stage moves a blocked group to the nearest clear point without
-  treating the 3 um edge strips as blocked, so group 16 of R017 stands at
-  x = 2.27 um, inside the west strip that the port buffers use.
+  also followed the macro clock pins, whose net is still the unbuffered root
+  clock net there, and the tie nets, so registers on those nets were moved
+  beside a macro pin. In R017 (and R016) the first stages of the reset
+  synchronizers stand in the level-macro channel at about (203, 113) um and
+  their second stages in the FIFO channel at about (22, 43) um, up to
+  180 um apart. Their paths meet timing, but each synchronizer loses
+  settling time to that wire, and the hclk skew (59.3 ps) comes mostly from
+  one such sink. The rule now skips held clock nets and tie nets, which puts
+  both stages side by side at about (77, 10) um at placement, but no full
+  run has been made with it.
+- The spare stage moved a blocked group to the nearest clear point without
+  bounds, so group 16 of R017 stands at x = 2.27 um, inside the west strip
+  that the port buffers use. The search now stays inside the spare region,
+  checked at placement only.
 - The ECO round's shift session splits nets that keep their extracted
   parasitics, which made its 10 ps of shift hold 9 ps optimistic in R016
   (`runs/r017_spare_cells.rst`). Its second pass on re-read parasitics is
