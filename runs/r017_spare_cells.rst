@@ -195,7 +195,11 @@ TT, 315.9 at FF). The step helps pins that share a long net's end, not a pin
 whose own wire is slow, and the fix, a repeater moved toward the driver or a
 stronger driver, waits for the next ECO round. The item stands in
 ``signoff/pending``. ``make record`` then wrote R017's figures into
-``runs/signoff.csv``, and the command ran again on the same build.
+``runs/signoff.csv``, and the command ran again on the same build, at
+commit 7f3aba1::
+
+   OPEN  electrical   16 of 19 items passed, 218 s
+   SIGNOFF OPEN joliet_cix (not signed off): 28 passed; open: electrical; not applicable: lock, frozen, antenna, levels, faults
 
 Every own script passed on the final database: floorplan check, clock
 report, SLVT share, C loop, scan enable, OCC gates in func, capture and

@@ -17,7 +17,7 @@ views until the next full run. It adds 48 groups of spare cells for
 metal-only fixes, places the two descriptor FIFO macros as a facing pair, and
 gives the ECO round a second shift hold pass (`runs/r017_spare_cells.rst`).
 It was built at 8 threads from an empty build folder with the flow of commit
-30e2a99, and its views are committed at fae1717. Its sign-off ended with one
+30e2a99, and its views are committed at fae1717. Its sign-off ended in SIGNOFF OPEN (28 passed) with one
 open item: a slew of 329.3 ps against 320 ps at one buffer input that the ECO
 round's far-load step placed (`signoff/pending`). R017 is therefore **not
 signed off**. The last run with SIGNOFF PASS is R016 (flow at 665ec91, views
