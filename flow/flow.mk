@@ -7,9 +7,10 @@ FLOW_LIB     := flow/lib
 FLOW_SETUP   := flow/$(FLOW_DESIGN)/setup.tcl
 FLOW_BUILD   ?= build/$(FLOW_DESIGN)
 FLOW_NETLIST := $(FLOW_BUILD)/1_synth/$(FLOW_DESIGN).v
-# Every stage runs at one pinned thread count, so that a rebuild repeats the
+# Every stage runs at one pinned thread count (14, for a 15-core machine: the
+# router stages take most of the run), so that a rebuild repeats the
 # recorded runs exactly
-FLOW_THREADS := 8
+FLOW_THREADS := 14
 
 FLOOR_DIR    := $(FLOW_BUILD)/2_floorplan
 PLACE_DIR    := $(FLOW_BUILD)/3_place

@@ -18,9 +18,13 @@ repair_timing -setup -hold \
 # many loads the far pins see the wire's own slew. At R008's extraction two
 # SE pins of a scan_en net of 31 pins read 322.5 ps at SS against the limit
 # of 320 ps (the kit's default_max_transition), and the round above left
-# them. Every data load pin within 5% of that limit gets a buffer of its own
-# at the centroid of those pins, shared by the pins of one net. Without
-# -buffer_name, insert_buffer -load_pins crashed (signal 11 in makeNewName).
+# them. Every data load pin within 5% of that limit gets a buffer of its own,
+# shared by the pins of one net. The buffer stands halfway between the net's
+# driver and the centroid of those pins, so that it splits the slow wire: in
+# R017 a buffer at the centroid of the one slow pin (wire10537/A, a repeater
+# at the far end of a long net, 328.6 ps) saw the same wire and read 329.3 ps
+# at its own input. Without -buffer_name, insert_buffer -load_pins crashed
+# (signal 11 in makeNewName).
 set far_slew_limit 304
 set far_slew_buffer BUFx4f_ASAP7_75t_R
 set_max_transition $far_slew_limit [current_design]
@@ -58,9 +62,36 @@ dict for {net_name pins} $far_pins {
     }
     set count [dict size $pins]
     set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+    set x [expr {$x / $count}]
+    set y [expr {$y / $count}]
+    # The driver: an output pin of a cell, or the block's input port
+    set db_net [sta::sta_to_db_net [dict get $far_nets $net_name]]
+    set drivers {}
+    foreach iterm [$db_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [[$iterm getInst] getLocation] dx dy
+            lappend drivers [list $dx $dy]
+        }
+    }
+    foreach bterm [$db_net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            set box [$bterm getBBox]
+            lappend drivers [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+                                 [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+    if {[llength $drivers] != 1} {
+        utl::error FLW 95 "Far-load net $net_name has [llength $drivers] drivers, not one."
+    }
+    lassign [lindex $drivers 0] dx dy
+    set bx [expr {($x + $dx) / 2.0 / $dbu}]
+    set by [expr {($y + $dy) / 2.0 / $dbu}]
+    puts [format "Far-load buffer %d on %s: %d pins, driver (%.2f, %.2f), pins (%.2f, %.2f), buffer (%.2f, %.2f) um" \
+              $far_buffers $net_name $count [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}] \
+              [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $bx $by]
     insert_buffer -buffer_cell $far_slew_buffer -net [dict get $far_nets $net_name] \
         -load_pins [dict values $pins] \
-        -location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]] \
+        -location [list $bx $by] \
         -buffer_name far_slew_$far_buffers -net_name far_slew_net_$far_buffers
     incr far_buffers
 }
