@@ -7,12 +7,21 @@
 # slew, setup and hold at both corners. A functional patch adds its cells
 # and connections here ahead of the repair.
 
+# The clock nets are held through both repairs, as in placement. In R018
+# the setup repair split the load of a clock gate's output net
+# (clock_gate_clone_91_clk_core) with a BUFx2 of the data library named
+# 'split', which put six registers 21.7 ps later at FF than the tree built
+# them and left the hold of one of them at +2.9 ps.
+hold_clock_nets
+
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $max_utilization
 
 repair_timing -setup -hold \
     -setup_margin $setup_margin \
     -hold_margin $hold_margin \
     -max_utilization $max_utilization
+
+release_clock_nets
 
 # repair_design judges a net's slew at its driver, while on a long net of
 # many loads the far pins see the wire's own slew. At R008's extraction two
