@@ -14,17 +14,27 @@ bus, the clocks, the resets and the test controller meet it on the south
 edge. Its function, ports and registers are given in the Joliet-CIX
 Specification and the Joliet-CIX Interface.
 
-The hand-off views are those of run R017, which added the spare cells and
-turned the two descriptor FIFO macros to face each other. R017's sign-off
-left one data slew pin over its limit, so the block is not signed off, and
-the last run with SIGNOFF PASS is R016. The sign-off figures stand in the
-README and in the run records. The tables below were measured on R017, on
-its final database and SPEF and on the committed views, and the power, the
-static drop and the checks of section 8 come from R017's sign-off run.
-Placement, routing and timing differ from run
-to run, so a figure below is an example of the block and not a limit. The
-outline, the pins, the budgets and the grid are the same in every run.
-Figures that rest on the typical-only SRAM views are estimates.
+The hand-off views are those of run R019, committed at 45daa80. R019 took
+the database of R018 as it stood after extraction, and ran the ECO round and
+every later stage again with the flow of commit d3e80e6. Its ECO round holds
+the clock nets through its repairs, as placement does, because in R018 the
+setup repair of that round had put a data buffer (split) on the output net
+of a clock gate, which made six registers 21.7 ps late at FF.
+
+R019's sign-off run ended in SIGNOFF FAIL on the rebuilt check only. The
+committed views that it compared were still R018's, and five of the seven
+differed from the views that R019 built. Every other check that applied
+passed (28 passed). R019's sign-off run therefore does not sign the block
+off, and the last run with SIGNOFF PASS is R016.
+
+.. release run: to be added
+
+The tables below were measured on R019, on its final database and SPEF and
+on the views that it built, and the power, the static drop and the checks
+of section 8 come from R019's sign-off run. Placement, routing and timing
+differ from run to run, so a figure below is an example of the block and not
+a limit. The outline, the pins, the budgets and the grid are the same in
+every run. Figures that rest on the typical-only SRAM views are estimates.
 
 
 1 Outline and Placement
@@ -46,8 +56,8 @@ core margin               1.08 um                 on every side
 macros                    12                      10 fakeram_256x128,
                                                   2 fakeregfile_64x64
 macro halo                1.08 um                 inside the core
-utilization (R017)        59.1%                   cells, taps and macros,
-                                                  with 40,280 placed cells,
+utilization (R019)        59.1%                   cells, taps and macros,
+                                                  with 40,544 placed cells,
                                                   672 of them spare
 ========================  ======================  ==========================
 
@@ -56,7 +66,7 @@ pairs, and the two FIFO macros form a sixth pair halfway up the logic band,
 near its west end. In each pair the west macro is mirrored (MY), so that the
 pin edges of the two macros face each other across a channel of 10.0 um.
 Every macro lies inside the core, so nothing of the block reaches beyond the
-die. The places of R017 are listed below in block coordinates, with the
+die. The places of R019 are listed below in block coordinates, with the
 origin at the south-west corner of the die.
 
 ===================================  =================  ======  ==================  ==================
@@ -85,13 +95,16 @@ FIFO channel included, carries a soft placement blockage.
 
 From R017 the logic band also holds 48 groups of spare cells, 672 cells in
 all, for a later fix in metal only. The groups stand on a grid of 16 by 3 at
-a pitch of about 14.4 by 18.9 um, in three rows near y = 13.5, 32 and 52 um,
-and the three groups whose grid points fell on the FIFO pair stand beside
-it. Each group holds the 14 cells listed in the Joliet-CIX Specification,
+a pitch of about 14.4 by 18.9 um, in three rows near y = 13.5, 32 and 51 um.
+In R019 the three groups whose grid points fell on the FIFO pair stand
+beside it, two north of it near y = 50.5 um and one east of it at
+x = 41.1 um, and the two groups above those stand 3 um higher than the rest
+of their row. No group stands in the 3 um edge strips of the port buffers.
+Each group holds the 14 cells listed in the Joliet-CIX Specification,
 section 6.5, with every input tied low and every output open. The spare
 cells switch nothing and have no timing path, and the spare flops are in no
 scan chain. ``scripts/spare_cell_report.tcl`` found every group whole and
-untouched on the final database of R017.
+untouched on the final database of R019.
 
 1.2 Layers
 ----------
@@ -99,11 +112,11 @@ untouched on the final database of R017.
 Signals use M1 to M7. The power grid uses M1 and M2 rails, M5, M6 and M7
 straps, and M8 and M9 for power only. Over the macros, M5 straps at 2.16 um
 cross the macros' own M4 supply strips. The abstract obstructs M1 to M9 and
-the implant layers over the whole block from y = 0 to y = 149.795 um in
-R017's abstract, so the chip routes nothing across the block below the Pad
+the implant layers over the whole block from y = 0 to y = 149.864 um in
+R019's abstract, so the chip routes nothing across the block below the Pad
 layer. V9 and the Pad layer are free above it. The top of the obstruction
 follows the highest routed shape, so its figure moves from one run to the
-next, by up to 0.2 um between R011, R016 and R017.
+next, by up to 0.2 um between R011, R016, R017, R018 and R019.
 
 1.3 Abutment
 ------------
@@ -111,7 +124,7 @@ next, by up to 0.2 um between R011, R016 and R017.
 The pins sit on the west, east and south edges and reach at most 0.2 um into
 the block. On these three edges a neighbour must leave a channel wide enough
 for the chip wires to the pins (section 2.1). The north edge carries no pin,
-and the block holds no shape within 0.595 um of it (R017's abstract), so a
+and the block holds no shape within 0.526 um of it (R019's abstract), so a
 neighbour can abut there under its own spacing rules.
 
 
@@ -124,26 +137,26 @@ neighbour can abut there under its own spacing rules.
 The pins are grouped by interface below, with the worst setup and hold slack
 of each group in func. The budgets count from the mean clock arrival at the
 port registers, with zero minimum delay. A positive slack means that the
-budget is met. The slacks were measured on the final database of run R017
+budget is met. The slacks were measured on the final database of run R019
 with its SPEF and the func constraints, one corner a session, by
 ``scripts/port_slack_report.tcl``.
 
 ==============================  ===  ====  =====  =======  ========  =======  =============  =============
-Ports                           Dir  Bits  Edge   Layer    Clock     Budget   SS (R017) ps   FF (R017) ps
+Ports                           Dir  Bits  Edge   Layer    Clock     Budget   SS (R019) ps   FF (R019) ps
                                                                               setup / hold   setup / hold
 ==============================  ===  ====  =====  =======  ========  =======  =============  =============
-desc_valid, desc_data           in   129   west   M4       clk_line  560 ps   +480 / +55     +578 / +13
-desc_ready                      out  1     west   M4       clk_line  580 ps   +459 / +155    +561 / +78
-resp_ready                      in   1     west   M4       clk_line  560 ps   +100 / +124    +356 / +50
-resp_valid, resp_data           out  49    west   M4       clk_line  640 ps   +260 / +162    +450 / +77
-m_axis_tready                   in   1     east   M6       clk_core  450 ps   +45 / +126     +307 / +45
-m_axis outputs                  out  292   east   M4, M6   clk_core  450 ps   +280 / +131    +459 / +65
-AHB inputs                      in   53    south  M7       hclk      2.0 ns   +766 / +41     +902 / +13
-AHB outputs                     out  34    south  M7       hclk      2.0 ns   +1562 / +229   +1735 / +105
-test_mode, scan_en, test_occ    in   5     south  M5       tclk      4.0 ns   +5786 / +72    +5899 / +19
-scan_in                         in   16    south  M7       tclk      4.0 ns   +5745 / none   +5879 / none
-scan_out                        out  16    south  M7       tclk      4.0 ns   +5715 / +344   +5867 / +192
-rst_core_n, rst_line_n          in   2     south  M5, M7   none      1.12 ns  +828 / none    +932 / none
+desc_valid, desc_data           in   129   west   M4       clk_line  560 ps   +491 / +47     +582 / +12
+desc_ready                      out  1     west   M4       clk_line  580 ps   +448 / +164    +560 / +80
+resp_ready                      in   1     west   M4       clk_line  560 ps   +81 / +132     +356 / +57
+resp_valid, resp_data           out  49    west   M4       clk_line  640 ps   +265 / +167    +454 / +78
+m_axis_tready                   in   1     east   M6       clk_core  450 ps   +37 / +137     +298 / +46
+m_axis outputs                  out  292   east   M4, M6   clk_core  450 ps   +259 / +131    +445 / +67
+AHB inputs                      in   53    south  M7       hclk      2.0 ns   +804 / +31     +952 / +10
+AHB outputs                     out  34    south  M7       hclk      2.0 ns   +1464 / +272   +1685 / +127
+test_mode, scan_en, test_occ    in   5     south  M5       tclk      4.0 ns   +5815 / +70    +5911 / +16
+scan_in                         in   16    south  M7       tclk      4.0 ns   +5765 / none   +5887 / none
+scan_out                        out  16    south  M7       tclk      4.0 ns   +5626 / +340   +5826 / +203
+rst_core_n, rst_line_n          in   2     south  M5, M7   none      1.12 ns  +920 / none    +1023 / none
 clk_core, clk_line, hclk, tclk  in   4     south  M5       own       none     none           none
 ==============================  ===  ====  =====  =======  ========  =======  =============  =============
 
@@ -199,27 +212,35 @@ should deliver clk_line to the front end and to the block pin with the same
 latency, and clk_core to the DMA and to the block pin likewise. The limits
 are 350 ps of insertion delay and 80 ps of skew in each domain.
 
-The table below gives the earliest and latest arrival of run R017 without OCV
+The table below gives the earliest and latest arrival of run R019 without OCV
 derates, from the project's clock report (``scripts/clock_report.tcl``) on the
 final database and its SPEF.
 
 =========  ======  ===================  ===================  ===================  =====================
-Clock      Sinks   SS (R017) ps         TT (R017) ps         FF (R017) ps         Skew SS / TT / FF
+Clock      Sinks   SS (R019) ps         TT (R019) ps         FF (R019) ps         Skew SS / TT / FF
 =========  ======  ===================  ===================  ===================  =====================
-clk_core   7,361   249.8 to 311.7       201.1 to 256.8       174.8 to 228.6       61.9 / 55.7 / 53.8
-clk_line   241     158.6 to 191.9       125.9 to 157.0       108.7 to 138.8       33.3 / 31.1 / 30.1
-hclk       107     129.7 to 189.0       96.0 to 151.4        78.1 to 131.5        59.3 / 55.4 / 53.4
+clk_core   7,361   253.0 to 315.5       203.8 to 261.8       177.5 to 234.2       62.4 / 58.0 / 56.7
+clk_line   241     164.0 to 188.7       130.5 to 155.0       112.9 to 137.5       24.8 / 24.5 / 24.5
+hclk       107     112.7 to 115.5       83.0 to 85.6         67.2 to 69.8         2.8 / 2.6 / 2.6
 =========  ======  ===================  ===================  ===================  =====================
 
-Every domain meets both limits at every corner. The latest clk_core sinks
-are the eviction queue registers of the egress packer, in the east half of
-the logic band below the macro band, and the earliest the read pointer
-synchronizer of the response FIFO and the read pointer of the descriptor
-FIFO, in its west half. The latest hclk sink is the first stage of the
-core reset synchronizer of the AHB domain (u_reset_core_ahb), which stands
-in the channel between the two interior level macros, far from the AHB
-block. It arrives 32 ps after every other hclk sink at SS, and without it
-the hclk skew at SS would be 28 ps.
+Every domain meets both limits at every corner. The skews are computed
+before rounding. The latest clk_core sinks are the first-key register of the
+first interior level (u_index_builder.level1_first_key), which stands in the
+channel between the two interior level macros near x = 197 um, and eviction
+queue registers of the egress packer near (215, 60) um, at the east end of
+the logic band. The earliest are two leaf word registers of the bucket
+engine south of the FIFO pair, near (29, 17) um, and the claim pointer and
+read pointer synchronizer of the response FIFO, near (57, 31) um.
+
+Every hclk sink arrives within 2.8 ps of the others at SS. The fix to the
+pin-register rule of global placement (commit 8419caf) places the stages of
+each reset synchronizer side by side near (77, 10) um, beside the AHB
+block, and the ten stages of u_reset_line_core run from x = 65 to 75 um.
+In R017 the first stage of the AHB domain's core reset synchronizer
+(u_reset_core_ahb) stood in the channel between the two interior level
+macros, and it arrived 32 ps after every other hclk sink, which gave most
+of that run's 59.3 ps of hclk skew at SS.
 
 The OCC control registers are clocked ahead of the OCC, on a buffer of their
 own that the port buffer drives, so that neither the pin nor the tree root
@@ -304,26 +325,26 @@ VSS    M9     11      1.6 um  21.6 um  x = 2.28 to 219.88 um,
 5.2 Power
 ---------
 
-The power below was computed by the sign-off run of R017 on the sustained
+The power below was computed by the sign-off run of R019 on the sustained
 workload of the testbench (func, TT, with the extracted parasitics). The
 macro figures are estimates, because the kit views of both macros carry
 typical timing and power only. The parts are summed from the command's
 per-instance power table.
 
 ==================================================  ============
-Part                                                Power (R017)
+Part                                                Power (R019)
 ==================================================  ============
-standard cells, clock tree included                 13.0 mW
-clock tree alone                                    4.6 mW
+standard cells, clock tree included                 12.7 mW
+clock tree alone                                    4.4 mW
 macros by their kit Liberty views                   35.5 mW
 macro allowance, 10 x 3 mW and 2 x 1 mW             32.0 mW
-total                                               80.4 mW
+total                                               80.2 mW
 ==================================================  ============
 
 The macro power is counted as the sum of the kit views' own figures and the
 specification's allowance, 67.5 mW in all. The flow's own analysis, at
 its default activity and with the allowance in place of the kit views'
-macro power, gives 37.5 mW, of which 32.0 mW is the allowance.
+macro power, gives 37.4 mW, of which 32.0 mW is the allowance.
 
 5.3 Static IR Drop
 ------------------
@@ -334,11 +355,11 @@ pins adds to it, so the chip budget must cover the sum. The limit is 3% of the
 supply on each rail.
 
 =====  ==========================  ==========================
-Rail   Sign-off, 80.4 mW (R017)    Flow analysis, 37.5 mW
-                                   (R017)
+Rail   Sign-off, 80.2 mW (R019)    Flow analysis, 37.4 mW
+                                   (R019)
 =====  ==========================  ==========================
-VDD    2.58% (18.1 mV)             1.50% (9.4 mV)
-VSS    2.44% (17.1 mV)             1.49% (9.4 mV)
+VDD    2.57% (18.0 mV)             1.49% (9.4 mV)
+VSS    2.43% (17.0 mV)             1.52% (9.6 mV)
 =====  ==========================  ==========================
 
 Both rails meet the limit. Their worst sign-off point lies on the
@@ -388,7 +409,7 @@ latency inside the block. write_timing_model gives the two supply pins as
 signal inputs, and the script turns them into pg_pin groups on the corner's
 voltage.
 
-The models of R017 hold the arcs below, the same at every corner.
+The models of R019 hold the arcs below, the same at every corner.
 
 ===============================  ================================================
 Ports                            Arcs
@@ -406,9 +427,9 @@ scan_en, test_mode               none
 tclk, htrans[0]                  none
 ===============================  ================================================
 
-The maximum clock tree path at SS is 302.4 ps for clk_core, 182.6 ps for
-clk_line and 179.6 ps for hclk, and the minimum 33.1, 44.1 and 114.0 ps
-(R017, rising edge). A chip tree is balanced to the insertion delays of
+The maximum clock tree path at SS is 306.1 ps for clk_core, 179.4 ps for
+clk_line and 106.1 ps for hclk, and the minimum 32.8, 44.4 and 96.6 ps
+(R019, rising edge). A chip tree is balanced to the insertion delays of
 section 3.2, not to the minimum figures.
 
 6.3 What the Model Leaves Out
@@ -425,14 +446,18 @@ block are not in the model, and the block's own sign-off covers them.
 6.4 Read-Back
 -------------
 
-Each view of run R017 was read back by ``scripts/view_readback.sh`` (``make
+Each view of run R019 was read back by ``scripts/view_readback.sh`` (``make
 readback``, also run by ``make signoff``), from the project's root, in plain
-sessions that source nothing of the flow. The SDC views were read on the
-routed netlist with the kit's SS Liberty files and the R017 SPEF. The script
-takes its expected figures from the final database.
+sessions that source nothing of the flow. The script reads the committed
+views by default, so its run under ``make signoff`` in R019 read R018's
+views, and passed. It was run again with READBACK_VIEWS set to the views
+that R019 built, which are those committed at 45daa80, and the results below
+come from that run. The SDC views were read on the routed netlist with the
+kit's SS Liberty files and the R019 SPEF. The script takes its expected
+figures from the final database.
 
 =======================  =========================================  ================================
-View                     Command                                    Result (R017)
+View                     Command                                    Result (R019)
 =======================  =========================================  ================================
 each Liberty file        sta: read_liberty FILE                     no warning, one cell, 36 ports
                                                                     with 603 signal bits, as the
@@ -446,7 +471,7 @@ each SDC file            sta: read_liberty, read_verilog,           read without
                          read_sdc FILE, check_setup -verbose
 =======================  =========================================  ================================
 
-check_setup reports, and the script does not judge:
+check_setup reports on R019, and the script does not judge:
 
 * in func and capture, the two resets without an input delay, since they
   carry a bound of one core period instead;
@@ -469,25 +494,25 @@ check_setup reports, and the script does not judge:
   go untimed in a plain session. The sign-off command times them.
 
 Each SDC view was then timed at SS, and its worst slack is compared below
-with the slack check of the sign-off command on R017 (``signoff run
+with the slack check of the sign-off command on R019 (``signoff run
 signoff/joliet_cix.toml --only slack``). The script fails if func or capture
 differ by more than 0.5 ps.
 
 =======  ===============  ===============  ===============  ===============
 Mode     Setup, view      Setup, sign-off  Hold, view       Hold, sign-off
 =======  ===============  ===============  ===============  ===============
-func     +9.2 ps          +9.2 ps          +28.2 ps         +28.2 ps
-capture  +9.2 ps          +9.2 ps          +28.2 ps         +28.2 ps
-shift    +4841.4 ps       +4806.7 ps       +42.0 ps         +28.2 ps
+func     +13.8 ps         +13.8 ps         +26.8 ps         +26.8 ps
+capture  +13.8 ps         +13.8 ps         +26.8 ps         +26.8 ps
+shift    +4788.2 ps       +4763.2 ps       +55.4 ps         +26.8 ps
 =======  ===============  ===============  ===============  ===============
 
-The shift view of R017 counts every budget from
-u_response_fifo.u_read_pointer_sync.stages[1]_reg/CLK, the reference pin that
+The shift view of R019 counts every budget from
+u_response_fifo.claim_pointer[3]_reg/CLK, the reference pin that
 the view's session resolved for the mean tclk arrival with scan_en held at 1,
 which leaves the gated registers out of the mean (R011 record). The sign-off
 command resolves a later pin and times the registers behind the clock gates,
-so the view's shift figures differ from the sign-off's, by 13.8 ps for hold
-at SS in R017, and are not a sign-off.
+so the view's shift figures differ from the sign-off's, by 28.6 ps for hold
+at SS in R019, and are not a sign-off.
 
 Each SDC view states its units (ps and fF) on its second line and sources no
 other file. It names the block's internal pins as reference pins and for case
@@ -520,10 +545,10 @@ capture  1          0        clk_core or clk_line through its OCC, one
 The block has 16 chains, each in one clock domain, as listed below. Chain n
 runs from scan_in[n] to scan_out[n]. The OCC registers, the reset
 synchronizer flops and the 48 spare flops are in no chain. The lengths were
-traced on the final database of R017 by ``scripts/check_floorplan.tcl``.
+traced on the final database of R019 by ``scripts/check_floorplan.tcl``.
 
 =====  ========  ==============  ===========  ============
-Chain  Domain    Length (R017)   Input        Output
+Chain  Domain    Length (R019)   Input        Output
 =====  ========  ==============  ===========  ============
 0      clk_line  235             scan_in[0]   scan_out[0]
 1      clk_core  523             scan_in[1]   scan_out[1]
@@ -543,9 +568,9 @@ Chain  Domain    Length (R017)   Input        Output
 15     clk_core  524             scan_in[15]  scan_out[15]
 =====  ========  ==============  ===========  ============
 
-A full load or unload takes 524 tclk cycles in R017, 5.24 us at 10 ns. The
+A full load or unload takes 524 tclk cycles in R019, 5.24 us at 10 ns. The
 chains are stitched after global placement, so the number of the hclk chain
-follows the placement. It is chain 5 in R017 and was chain 6 in R011, so the
+follows the placement. It is chain 5 in R019 and was chain 6 in R011, so the
 test program must take the chain map of the released netlist.
 
 7.3 OCC Programming
@@ -584,7 +609,7 @@ Step  Action
 1     Raise test_mode with tclk low, and wait at least 20 ns before
       the first tclk pulse, while the fast side of each OCC stops.
 2     Raise scan_en, set the test_occ inputs, and shift as many tclk
-      cycles as the longest chain has flops (524 in R017).
+      cycles as the longest chain has flops (524 in R019).
 3     For a fast capture, drop scan_en with tclk low and keep tclk
       low. The pulses end within 8 cycles of the slower fast clock
       (10.24 ns).
@@ -597,53 +622,68 @@ Step  Action
 7.5 Test-Mode Timing
 --------------------
 
-The test modes meet every slack check of the sign-off command on R017 at SS,
+The test modes meet every slack check of the sign-off command on R019 at SS,
 TT and FF, with the OCC enables held by case analysis. Their worst slacks are
 listed below. The hold of scan_in is checked in shift only, because scan_en
 is held low in func and capture, so no scan flop selects its SI pin.
 
 ==========================  ==========================  =====================================
-Item                        Slack (R017)                Note
+Item                        Slack (R019)                Note
 ==========================  ==========================  =====================================
-setup, shift                +4806.7 ps at SS            10 ns tclk, 4.0 ns port budgets
-hold, shift                 +28.2 / +21.4 / +8.9 ps     SS / TT / FF
-setup, capture              +9.2 ps at SS               the func paths
-hold, capture               +28.2 / +21.4 / +8.9 ps     SS / TT / FF
-removal                     +41.8 ps at FF              shift, the least of the three corners
-output hold                 +8.5 ps at FF               shift, resp_data[11], the least
-                                                        margin of the block
+setup, shift                +4763.2 ps at SS            10 ns tclk, 4.0 ns port budgets
+hold, shift                 +26.8 / +18.5 / +7.2 ps     SS / TT / FF
+setup, capture              +13.8 ps at SS              the func paths
+hold, capture               +26.8 / +16.9 / +7.2 ps     SS / TT / FF
+removal                     +37.8 ps at FF              shift, the least of the three corners
+output hold                 +10.8 ps at FF              shift, resp_data[20]
 ==========================  ==========================  =====================================
 
 The worst setup path in func and capture runs in the bucket loop, from the
 compared tag (u_bucket_engine.c_tag) to the enable of a clock gate, which
-sees its clock one stage ahead of the registers.
+sees its clock one stage ahead of the registers. The least margin of the
+block is the hold of +7.2 ps at FF in every mode, from a register of the
+insert window (u_bucket_engine.u_window.entry_bucket[0][296]) to the write
+data input wd_in[40] of the bank 3 macro. Its hold requirement comes from
+the macro's typical-only view, so this figure is an estimate.
 
 
 8 Verification Status
 =====================
 
-The checks below were run by R017's sign-off, or were not run. That run
-passed every check but one data slew pin, which the README lists as open,
-so R017 is not signed off.
+The checks below were run by R019's sign-off, or were not run. That run
+failed the rebuilt check only, for the reason given at the top of these
+notes, and passed every other check that applied (28 passed).
 
 ==============================  ===============  =====================================================
 Check                           Run              Result and limits of the check
 ==============================  ===============  =====================================================
-DRC                             sampled          Clean in R017 on the 77 of 384 windows that the
-                                                 sign-off command drew. 49,011 markers of 16 rules
+DRC                             sampled          Clean in R019 on the 77 of 384 windows that the
+                                                 sign-off command drew. 48,816 markers of 16 rules
                                                  that stock blocks break too are not judged. The
                                                  rest of the die is unchecked.
-LVS                             connectivity     Pass in R017. The kit has no LVS deck, so the GDS
+LVS                             connectivity     Pass in R019. The kit has no LVS deck, so the GDS
                                                  metal was traced to the cell pins and no device was
                                                  extracted. The macros are black boxes.
 antenna                         not run          The kit has no antenna rules.
-setup and hold                  yes              Pass in R017 in func, shift and capture at SS, TT
+setup and hold                  yes              Pass in R019 in func, shift and capture at SS, TT
                                                  and FF, as in sections 2.1 and 7.5. Paths through
                                                  the macros are estimates.
-power and IR drop               yes              Estimates in R017, since the macro power rests on
+slew and capacitance            yes              Pass in R019. No pin is over its limit at any
+                                                 corner, and the worst slew is 261.8 ps at SS
+                                                 against 320 ps.
+power and IR drop               yes              Estimates in R019, since the macro power rests on
                                                  the kit views and the allowance.
-view read-back                  yes              Pass in R017, section 6.4.
-committed views against built   yes              Pass on all seven views in R017.
+view read-back                  yes              Pass in R019 on the views that it built, section
+                                                 6.4.
+committed views against built   yes              Fail in R019 on the three Liberty files and the
+                                                 func and capture SDC, because the committed views
+                                                 were still R018's. The LEF and the shift SDC were
+                                                 equal. The views committed at 45daa80 are byte
+                                                 for byte the ones that R019 built (compared with
+                                                 cmp), but R019's sign-off run did not check them.
+locked files                    not run          Not applicable in R019, because the checkout that
+                                                 R019 was built from held no locked copies to
+                                                 compare with. R018's sign-off run passed it.
 chip timing with the model      not run          No top has read the model against a flat netlist of
                                                  the four instances.
 ==============================  ===============  =====================================================

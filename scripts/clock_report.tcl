@@ -180,10 +180,63 @@ foreach domain $domains {
     }
 }
 
+# ------------------------------------------------------------------------------
+# Cells of the clock network
+# ------------------------------------------------------------------------------
+
+# Every cell between a clock port and the register and macro clock pins is a
+# clock gate, the output gate of an OCC (u_occ_*) or of the hclk test mux
+# (u_hclk_mux), or a buffer that the tree
+# stage built: named clock_* and of the SLVT flavor. A data cell there, such
+# as the buffer named 'split' that a setup repair put on a clock gate's
+# output net in R018, is a failure.
+set foreign {}
+set network 0
+set nets {}
+foreach port [concat $::scan_clock_ports $::scan_test_clock] {
+    lappend nets [[[ord::get_db_block] findBTerm $port] getNet]
+}
+set visited {}
+while {[llength $nets] > 0} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $visited [$net getName]]} {
+        continue
+    }
+    dict set visited [$net getName] 1
+    foreach {iterm outputs} [loads_of $net] {
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] || ([[$inst getMaster] isSequential] && ![regexp $::clock_gate_pattern $master])} {
+            continue
+        }
+        lappend nets {*}$outputs
+        if {[dict exists $visited cell:[$inst getName]]} {
+            continue
+        }
+        dict set visited cell:[$inst getName] 1
+        incr network
+        set name [$inst getName]
+        if {[regexp $::clock_gate_pattern $master] || [string match u_occ_* $name]
+            || [string match u_hclk_mux.* $name]
+            || ([string match clock_* $name] && [string match *_SL $master])} {
+            continue
+        }
+        lappend foreign "$name ($master)"
+    }
+}
+puts ""
+if {[llength $foreign] > 0} {
+    puts "FAIL  clock cells: [llength $foreign] of $network cells in the clock network are not tree cells, clock gates or clock wrapper gates: [join [lrange $foreign 0 4] {, }]"
+    incr failures
+} else {
+    puts "PASS  clock cells: $network cells in the clock network, all tree cells, clock gates or clock wrapper gates"
+}
+
 puts ""
 puts [format "Limits: skew %.0f ps within a domain, insertion %.0f ps from the clock pin" $skew_limit $insertion_limit]
 if {$failures > 0} {
-    puts "FAIL  clock report: $failures rows over a limit or not measured"
+    puts "FAIL  clock report: $failures rows or checks over a limit, not measured or failed"
     exit 1
 }
 puts "PASS  clock report"

@@ -180,7 +180,8 @@ check_clock() {
 }
 
 verdict_clock='^FAIL  clock report: '
-cause_clock="^$clock_domain +SS .* FAIL\$"
+cause_clock="^$clock_domain +SS .* FAIL\$
+^FAIL  clock cells: [0-9]+ of [0-9]+ cells .*negative_clock_delay_"
 
 # -----------------------------------------------------------------------------
 # Bucket loop
