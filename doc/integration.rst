@@ -14,24 +14,21 @@ bus, the clocks, the resets and the test controller meet it on the south
 edge. Its function, ports and registers are given in the Joliet-CIX
 Specification and the Joliet-CIX Interface.
 
-The hand-off views are those of run R019, committed at 45daa80. R019 took
-the database of R018 as it stood after extraction, and ran the ECO round and
-every later stage again with the flow of commit d3e80e6. Its ECO round holds
-the clock nets through its repairs, as placement does, because in R018 the
-setup repair of that round had put a data buffer (split) on the output net
-of a clock gate, which made six registers 21.7 ps late at FF.
-
-R019's sign-off run ended in SIGNOFF FAIL on the rebuilt check only. The
-committed views that it compared were still R018's, and five of the seven
-differed from the views that R019 built. Every other check that applied
-passed (28 passed). R019's sign-off run therefore does not sign the block
-off, and the last run with SIGNOFF PASS is R016.
-
-.. release run: to be added
+The hand-off views are those of release 1.2, run R020, committed at
+45daa80. R020 is one ``make signoff SIGNOFF_FLAGS=--release`` from a fresh
+clone of 45daa80 with an empty build folder, and it ended in SIGNOFF PASS
+with the release bars (30 passed, lock included). It rebuilt byte for byte
+the netlist, the DEF and the views of run R019, which made the database of
+the release from R018's stages up to extraction and an ECO round that holds
+the clock nets through its repairs. That round holds them because in R018
+the setup repair had put a data buffer (split) on the output net of a clock
+gate, which made six registers 21.7 ps late at FF.
 
 The tables below were measured on R019, on its final database and SPEF and
-on the views that it built, and the power, the static drop and the checks
-of section 8 come from R019's sign-off run. Placement, routing and timing
+on the views that it built, and measured again by the same commands on
+R020's build, which gave the same figures; they are labelled R020. The
+power, the static drop and the checks of section 8 come from R020's sign-off
+run. Placement, routing and timing
 differ from run to run, so a figure below is an example of the block and not
 a limit. The outline, the pins, the budgets and the grid are the same in
 every run. Figures that rest on the typical-only SRAM views are estimates.
@@ -56,7 +53,7 @@ core margin               1.08 um                 on every side
 macros                    12                      10 fakeram_256x128,
                                                   2 fakeregfile_64x64
 macro halo                1.08 um                 inside the core
-utilization (R019)        59.1%                   cells, taps and macros,
+utilization (R020)        59.1%                   cells, taps and macros,
                                                   with 40,544 placed cells,
                                                   672 of them spare
 ========================  ======================  ==========================
@@ -66,7 +63,7 @@ pairs, and the two FIFO macros form a sixth pair halfway up the logic band,
 near its west end. In each pair the west macro is mirrored (MY), so that the
 pin edges of the two macros face each other across a channel of 10.0 um.
 Every macro lies inside the core, so nothing of the block reaches beyond the
-die. The places of R019 are listed below in block coordinates, with the
+die. The places of R020 are listed below in block coordinates, with the
 origin at the south-west corner of the die.
 
 ===================================  =================  ======  ==================  ==================
@@ -96,7 +93,7 @@ FIFO channel included, carries a soft placement blockage.
 From R017 the logic band also holds 48 groups of spare cells, 672 cells in
 all, for a later fix in metal only. The groups stand on a grid of 16 by 3 at
 a pitch of about 14.4 by 18.9 um, in three rows near y = 13.5, 32 and 51 um.
-In R019 the three groups whose grid points fell on the FIFO pair stand
+In R020 the three groups whose grid points fell on the FIFO pair stand
 beside it, two north of it near y = 50.5 um and one east of it at
 x = 41.1 um, and the two groups above those stand 3 um higher than the rest
 of their row. No group stands in the 3 um edge strips of the port buffers.
@@ -104,7 +101,7 @@ Each group holds the 14 cells listed in the Joliet-CIX Specification,
 section 6.5, with every input tied low and every output open. The spare
 cells switch nothing and have no timing path, and the spare flops are in no
 scan chain. ``scripts/spare_cell_report.tcl`` found every group whole and
-untouched on the final database of R019.
+untouched on the final database of R020.
 
 1.2 Layers
 ----------
@@ -113,10 +110,10 @@ Signals use M1 to M7. The power grid uses M1 and M2 rails, M5, M6 and M7
 straps, and M8 and M9 for power only. Over the macros, M5 straps at 2.16 um
 cross the macros' own M4 supply strips. The abstract obstructs M1 to M9 and
 the implant layers over the whole block from y = 0 to y = 149.864 um in
-R019's abstract, so the chip routes nothing across the block below the Pad
+R020's abstract, so the chip routes nothing across the block below the Pad
 layer. V9 and the Pad layer are free above it. The top of the obstruction
 follows the highest routed shape, so its figure moves from one run to the
-next, by up to 0.2 um between R011, R016, R017, R018 and R019.
+next, by up to 0.2 um between R011, R016, R017, R018, R019 and R020.
 
 1.3 Abutment
 ------------
@@ -124,7 +121,7 @@ next, by up to 0.2 um between R011, R016, R017, R018 and R019.
 The pins sit on the west, east and south edges and reach at most 0.2 um into
 the block. On these three edges a neighbour must leave a channel wide enough
 for the chip wires to the pins (section 2.1). The north edge carries no pin,
-and the block holds no shape within 0.526 um of it (R019's abstract), so a
+and the block holds no shape within 0.526 um of it (R020's abstract), so a
 neighbour can abut there under its own spacing rules.
 
 
@@ -137,12 +134,12 @@ neighbour can abut there under its own spacing rules.
 The pins are grouped by interface below, with the worst setup and hold slack
 of each group in func. The budgets count from the mean clock arrival at the
 port registers, with zero minimum delay. A positive slack means that the
-budget is met. The slacks were measured on the final database of run R019
+budget is met. The slacks were measured on the final database of run R020
 with its SPEF and the func constraints, one corner a session, by
 ``scripts/port_slack_report.tcl``.
 
 ==============================  ===  ====  =====  =======  ========  =======  =============  =============
-Ports                           Dir  Bits  Edge   Layer    Clock     Budget   SS (R019) ps   FF (R019) ps
+Ports                           Dir  Bits  Edge   Layer    Clock     Budget   SS (R020) ps   FF (R020) ps
                                                                               setup / hold   setup / hold
 ==============================  ===  ====  =====  =======  ========  =======  =============  =============
 desc_valid, desc_data           in   129   west   M4       clk_line  560 ps   +491 / +47     +582 / +12
@@ -212,12 +209,12 @@ should deliver clk_line to the front end and to the block pin with the same
 latency, and clk_core to the DMA and to the block pin likewise. The limits
 are 350 ps of insertion delay and 80 ps of skew in each domain.
 
-The table below gives the earliest and latest arrival of run R019 without OCV
+The table below gives the earliest and latest arrival of run R020 without OCV
 derates, from the project's clock report (``scripts/clock_report.tcl``) on the
 final database and its SPEF.
 
 =========  ======  ===================  ===================  ===================  =====================
-Clock      Sinks   SS (R019) ps         TT (R019) ps         FF (R019) ps         Skew SS / TT / FF
+Clock      Sinks   SS (R020) ps         TT (R020) ps         FF (R020) ps         Skew SS / TT / FF
 =========  ======  ===================  ===================  ===================  =====================
 clk_core   7,361   253.0 to 315.5       203.8 to 261.8       177.5 to 234.2       62.4 / 58.0 / 56.7
 clk_line   241     164.0 to 188.7       130.5 to 155.0       112.9 to 137.5       24.8 / 24.5 / 24.5
@@ -325,14 +322,14 @@ VSS    M9     11      1.6 um  21.6 um  x = 2.28 to 219.88 um,
 5.2 Power
 ---------
 
-The power below was computed by the sign-off run of R019 on the sustained
+The power below was computed by the sign-off run of R020 on the sustained
 workload of the testbench (func, TT, with the extracted parasitics). The
 macro figures are estimates, because the kit views of both macros carry
 typical timing and power only. The parts are summed from the command's
 per-instance power table.
 
 ==================================================  ============
-Part                                                Power (R019)
+Part                                                Power (R020)
 ==================================================  ============
 standard cells, clock tree included                 12.7 mW
 clock tree alone                                    4.4 mW
@@ -355,8 +352,8 @@ pins adds to it, so the chip budget must cover the sum. The limit is 3% of the
 supply on each rail.
 
 =====  ==========================  ==========================
-Rail   Sign-off, 80.2 mW (R019)    Flow analysis, 37.4 mW
-                                   (R019)
+Rail   Sign-off, 80.2 mW (R020)    Flow analysis, 37.4 mW
+                                   (R020)
 =====  ==========================  ==========================
 VDD    2.57% (18.0 mV)             1.49% (9.4 mV)
 VSS    2.43% (17.0 mV)             1.52% (9.6 mV)
@@ -409,7 +406,7 @@ latency inside the block. write_timing_model gives the two supply pins as
 signal inputs, and the script turns them into pg_pin groups on the corner's
 voltage.
 
-The models of R019 hold the arcs below, the same at every corner.
+The models of R020 hold the arcs below, the same at every corner.
 
 ===============================  ================================================
 Ports                            Arcs
@@ -429,7 +426,7 @@ tclk, htrans[0]                  none
 
 The maximum clock tree path at SS is 306.1 ps for clk_core, 179.4 ps for
 clk_line and 106.1 ps for hclk, and the minimum 32.8, 44.4 and 96.6 ps
-(R019, rising edge). A chip tree is balanced to the insertion delays of
+(R020, rising edge). A chip tree is balanced to the insertion delays of
 section 3.2, not to the minimum figures.
 
 6.3 What the Model Leaves Out
@@ -446,18 +443,15 @@ block are not in the model, and the block's own sign-off covers them.
 6.4 Read-Back
 -------------
 
-Each view of run R019 was read back by ``scripts/view_readback.sh`` (``make
+Each view of run R020 was read back by ``scripts/view_readback.sh`` (``make
 readback``, also run by ``make signoff``), from the project's root, in plain
-sessions that source nothing of the flow. The script reads the committed
-views by default, so its run under ``make signoff`` in R019 read R018's
-views, and passed. It was run again with READBACK_VIEWS set to the views
-that R019 built, which are those committed at 45daa80, and the results below
-come from that run. The SDC views were read on the routed netlist with the
-kit's SS Liberty files and the R019 SPEF. The script takes its expected
+sessions that source nothing of the flow. In R020 the committed views that
+the script reads are the ones that R020 built. The SDC views were read on
+the routed netlist with the kit's SS Liberty files and the R020 SPEF. The script takes its expected
 figures from the final database.
 
 =======================  =========================================  ================================
-View                     Command                                    Result (R019)
+View                     Command                                    Result (R020)
 =======================  =========================================  ================================
 each Liberty file        sta: read_liberty FILE                     no warning, one cell, 36 ports
                                                                     with 603 signal bits, as the
@@ -471,7 +465,7 @@ each SDC file            sta: read_liberty, read_verilog,           read without
                          read_sdc FILE, check_setup -verbose
 =======================  =========================================  ================================
 
-check_setup reports on R019, and the script does not judge:
+check_setup reports on R020, and the script does not judge:
 
 * in func and capture, the two resets without an input delay, since they
   carry a bound of one core period instead;
@@ -494,7 +488,7 @@ check_setup reports on R019, and the script does not judge:
   go untimed in a plain session. The sign-off command times them.
 
 Each SDC view was then timed at SS, and its worst slack is compared below
-with the slack check of the sign-off command on R019 (``signoff run
+with the slack check of the sign-off command on R020 (``signoff run
 signoff/joliet_cix.toml --only slack``). The script fails if func or capture
 differ by more than 0.5 ps.
 
@@ -506,13 +500,13 @@ capture  +13.8 ps         +13.8 ps         +26.8 ps         +26.8 ps
 shift    +4788.2 ps       +4763.2 ps       +55.4 ps         +26.8 ps
 =======  ===============  ===============  ===============  ===============
 
-The shift view of R019 counts every budget from
+The shift view of R020 counts every budget from
 u_response_fifo.claim_pointer[3]_reg/CLK, the reference pin that
 the view's session resolved for the mean tclk arrival with scan_en held at 1,
 which leaves the gated registers out of the mean (R011 record). The sign-off
 command resolves a later pin and times the registers behind the clock gates,
 so the view's shift figures differ from the sign-off's, by 28.6 ps for hold
-at SS in R019, and are not a sign-off.
+at SS in R020, and are not a sign-off.
 
 Each SDC view states its units (ps and fF) on its second line and sources no
 other file. It names the block's internal pins as reference pins and for case
@@ -545,10 +539,10 @@ capture  1          0        clk_core or clk_line through its OCC, one
 The block has 16 chains, each in one clock domain, as listed below. Chain n
 runs from scan_in[n] to scan_out[n]. The OCC registers, the reset
 synchronizer flops and the 48 spare flops are in no chain. The lengths were
-traced on the final database of R019 by ``scripts/check_floorplan.tcl``.
+traced on the final database of R020 by ``scripts/check_floorplan.tcl``.
 
 =====  ========  ==============  ===========  ============
-Chain  Domain    Length (R019)   Input        Output
+Chain  Domain    Length (R020)   Input        Output
 =====  ========  ==============  ===========  ============
 0      clk_line  235             scan_in[0]   scan_out[0]
 1      clk_core  523             scan_in[1]   scan_out[1]
@@ -568,9 +562,9 @@ Chain  Domain    Length (R019)   Input        Output
 15     clk_core  524             scan_in[15]  scan_out[15]
 =====  ========  ==============  ===========  ============
 
-A full load or unload takes 524 tclk cycles in R019, 5.24 us at 10 ns. The
+A full load or unload takes 524 tclk cycles in R020, 5.24 us at 10 ns. The
 chains are stitched after global placement, so the number of the hclk chain
-follows the placement. It is chain 5 in R019 and was chain 6 in R011, so the
+follows the placement. It is chain 5 in R020 and was chain 6 in R011, so the
 test program must take the chain map of the released netlist.
 
 7.3 OCC Programming
@@ -609,7 +603,7 @@ Step  Action
 1     Raise test_mode with tclk low, and wait at least 20 ns before
       the first tclk pulse, while the fast side of each OCC stops.
 2     Raise scan_en, set the test_occ inputs, and shift as many tclk
-      cycles as the longest chain has flops (524 in R019).
+      cycles as the longest chain has flops (524 in R020).
 3     For a fast capture, drop scan_en with tclk low and keep tclk
       low. The pulses end within 8 cycles of the slower fast clock
       (10.24 ns).
@@ -622,13 +616,13 @@ Step  Action
 7.5 Test-Mode Timing
 --------------------
 
-The test modes meet every slack check of the sign-off command on R019 at SS,
+The test modes meet every slack check of the sign-off command on R020 at SS,
 TT and FF, with the OCC enables held by case analysis. Their worst slacks are
 listed below. The hold of scan_in is checked in shift only, because scan_en
 is held low in func and capture, so no scan flop selects its SI pin.
 
 ==========================  ==========================  =====================================
-Item                        Slack (R019)                Note
+Item                        Slack (R020)                Note
 ==========================  ==========================  =====================================
 setup, shift                +4763.2 ps at SS            10 ns tclk, 4.0 ns port budgets
 hold, shift                 +26.8 / +18.5 / +7.2 ps     SS / TT / FF
@@ -650,40 +644,31 @@ the macro's typical-only view, so this figure is an estimate.
 8 Verification Status
 =====================
 
-The checks below were run by R019's sign-off, or were not run. That run
-failed the rebuilt check only, for the reason given at the top of these
-notes, and passed every other check that applied (28 passed).
+The checks below were run by R020's sign-off, the release run, or were not
+run. That run passed every check that applied (30 passed).
 
 ==============================  ===============  =====================================================
 Check                           Run              Result and limits of the check
 ==============================  ===============  =====================================================
-DRC                             sampled          Clean in R019 on the 77 of 384 windows that the
+DRC                             sampled          Clean in R020 on the 77 of 384 windows that the
                                                  sign-off command drew. 48,816 markers of 16 rules
                                                  that stock blocks break too are not judged. The
                                                  rest of the die is unchecked.
-LVS                             connectivity     Pass in R019. The kit has no LVS deck, so the GDS
+LVS                             connectivity     Pass in R020. The kit has no LVS deck, so the GDS
                                                  metal was traced to the cell pins and no device was
                                                  extracted. The macros are black boxes.
 antenna                         not run          The kit has no antenna rules.
-setup and hold                  yes              Pass in R019 in func, shift and capture at SS, TT
+setup and hold                  yes              Pass in R020 in func, shift and capture at SS, TT
                                                  and FF, as in sections 2.1 and 7.5. Paths through
                                                  the macros are estimates.
-slew and capacitance            yes              Pass in R019. No pin is over its limit at any
+slew and capacitance            yes              Pass in R020. No pin is over its limit at any
                                                  corner, and the worst slew is 261.8 ps at SS
                                                  against 320 ps.
-power and IR drop               yes              Estimates in R019, since the macro power rests on
+power and IR drop               yes              Estimates in R020, since the macro power rests on
                                                  the kit views and the allowance.
-view read-back                  yes              Pass in R019 on the views that it built, section
-                                                 6.4.
-committed views against built   yes              Fail in R019 on the three Liberty files and the
-                                                 func and capture SDC, because the committed views
-                                                 were still R018's. The LEF and the shift SDC were
-                                                 equal. The views committed at 45daa80 are byte
-                                                 for byte the ones that R019 built (compared with
-                                                 cmp), but R019's sign-off run did not check them.
-locked files                    not run          Not applicable in R019, because the checkout that
-                                                 R019 was built from held no locked copies to
-                                                 compare with. R018's sign-off run passed it.
+view read-back                  yes              Pass in R020, section 6.4.
+committed views against built   yes              Pass in R020 on all seven views.
+locked files                    yes              Pass in R020.
 chip timing with the model      not run          No top has read the model against a flat netlist of
                                                  the four instances.
 ==============================  ===============  =====================================================

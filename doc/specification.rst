@@ -682,19 +682,22 @@ than 18 ps before the median after the first trim takes one delay buffer at
 its input. The sizing trim then runs again.
 
 The earliest and latest arrivals at the register and macro clock pins in run
-R017, before detailed routing, are listed below. They are estimates at SS
-with the 5% OCV derate, first at the tree stage on placement parasitics and
-then after global routing on its parasitics. The routed and extracted
-figures stand in the run's record. The two FIFO wclk pins share one macro
-leaf, so clk_line has one.
+R018, before detailed routing, are listed below; R019 and the release run
+R020 share those stages. They are estimates at SS with the 5% OCV derate,
+first at the tree stage on placement parasitics and then after global
+routing on its parasitics. The routed and extracted figures stand in the
+runs' records. The two FIFO wclk pins share one macro leaf, so clk_line has
+one. With both stages of each reset synchronizer side by side (R018), the
+hclk sinks arrive within 2.5 ps of each other at the tree stage, where R017's
+stood 66.0 ps apart.
 
 =========  ===================  =========  ===================  =========
-Clock      Tree stage (R017)    Skew       Global route (R017)  Skew
+Clock      Tree stage (R018)    Skew       Global route (R018)  Skew
            estimate, ps         ps         estimate, ps         ps
 =========  ===================  =========  ===================  =========
-clk_core   262.7 to 317.1       54.5       266.2 to 323.1       56.9
-clk_line   178.1 to 214.9       36.8       189.0 to 228.2       39.2
-hclk       140.4 to 206.4       66.0       144.1 to 204.2       60.1
+clk_core   267.5 to 316.9       49.3       270.0 to 322.4       52.4
+clk_line   182.4 to 203.9       21.5       192.2 to 218.3       26.1
+hclk       119.8 to 122.3       2.5        122.6 to 126.0       3.4
 =========  ===================  =========  ===================  =========
 
 Every clock net is estimated on M5 at the tree stage, while the router takes
@@ -733,7 +736,7 @@ TIEHIx1             1      constant one for a fix, output open
 ==================  =====  ==========================================================
 
 The fabric is sized at 2% of the cells placed at that stage. At the 33,299
-cells of run R017 this gives 48 groups of 14 cells, 672 spare cells, on a grid
+cells of run R017 (and of R018) this gives 48 groups of 14 cells, 672 spare cells, on a grid
 of 16 by 3 at a pitch of about 14.4 um by 18.9 um. A cell of the logic band
 then has a group within about 17 um of routed wire, half the pitch in each
 axis, and up to 4 um more along the group. The pin registers in the macro

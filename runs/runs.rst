@@ -34,6 +34,9 @@ R014   a474056  sign-off        +39.6   0      +9.7   0         0    3,731      
 R015   a163883  sign-off        +39.6   0      +9.7   0         0    3,731      35,131.4 (6,060.5)  r015_views_and_trials.rst
 R016   50452c2  sign-off        +19.2   0      +9.3   0         0    3,624      35,131.4 (5,999.8)  r016_scan_enable_tree.rst
 R017   fae1717  sign-off        +9.2    0      +8.9   0         0    3,563      35,131.4 (6,075.3)  r017_spare_cells.rst
+R018   a386103  sign-off        +15.8   0      +2.9   0         0    3,937      35,131.4 (6,076.5)  r019_eco_clock_nets.rst
+R019   45daa80  sign-off        +13.8   0      +7.2   0         0    3,947      35,131.4 (6,077.1)  r019_eco_clock_nets.rst
+R020   45daa80  sign-off        +13.8   0      +7.2   0         0    3,947      35,131.4 (6,077.1)  r020_release_1_2.rst
 =====  =======  ==============  ======  =====  =====  ========  ===  =========  ==================  =========================
 
 R012 ran commit 82141a7 with one change to ``flow/lib/test_hold.tcl`` that
@@ -51,6 +54,14 @@ stages ran again after a clock slew step was added. R017 adds the
 spare cells, the facing FIFO pair and the second shift hold pass; its
 sign-off left one slew item open (``signoff/pending``), and a rebuild of R016
 on the same machine (R016b in R017's record) gave the reference figures.
+R018 adds the placement fixes of commit 8419caf and pins the flow at 14
+threads; its ECO round put a data buffer on a clock net. R019 is R018's build
+through extraction with the ECO round and later stages of commit d3e80e6,
+which holds the clock nets in that round; its row gives the commit of its
+views. R020 is release 1.2: ``make
+signoff SIGNOFF_FLAGS=--release`` from a fresh clone of 45daa80 with an empty
+build folder, which rebuilt R019's netlist, DEF and views byte for byte and
+ended in SIGNOFF PASS.
 
 RTL Freeze
 ----------

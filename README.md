@@ -8,20 +8,25 @@ pages and evicted flow heads to the storage DMA on a 256-bit AXI4-Stream. It is
 built flat in ASAP7 for clk_core at 1.12 ns (SS, 0.63 V, 100 C) with 12 SRAM
 macros, full scan and two on-chip clock controllers.
 
-<img src="runs/r017_routed.png" width="480" alt="Routed Joliet-CIX, run R017">
+<img src="runs/r019_routed.png" width="480" alt="Routed Joliet-CIX, run R019">
 
-Run R017 is the current block. The flow at the head of the repository also
-carries two placement fixes made after R017 (see Known weaknesses), which
-have run only through the spare stage, so a rebuild differs from R017's
-views until the next full run. It adds 48 groups of spare cells for
-metal-only fixes, places the two descriptor FIFO macros as a facing pair, and
-gives the ECO round a second shift hold pass (`runs/r017_spare_cells.rst`).
-It was built at 8 threads from an empty build folder with the flow of commit
-30e2a99, and its views are committed at fae1717. Its sign-off ended in SIGNOFF OPEN (28 passed) with one
-open item: a slew of 329.3 ps against 320 ps at one buffer input that the ECO
-round's far-load step placed (`signoff/pending`). R017 is therefore **not
-signed off**. The last run with SIGNOFF PASS is R016 (flow at 665ec91, views
-at 50452c2), and the figures below are R017's unless a row says otherwise.
+Release 1.2 is the current block: run R020, one `make signoff
+SIGNOFF_FLAGS=--release` from a fresh clone of commit 45daa80 with an empty
+build folder, ended in **SIGNOFF PASS** (30 passed, lock included, with the
+release bars and `signoff/pending` empty), and every own script passed
+(`runs/r020_release_1_2.rst`, which also gives the SHA-256 of each hand-off
+view).
+
+Run R019 made the database of release 1.2: the flow of commit a386103
+through extraction (run R018, built from an empty build folder at 14
+threads), then the ECO round and the later stages with the flow of commit
+d3e80e6, which holds the clock nets through the ECO round's repairs. Against
+R017 it carries 48 groups of spare cells for metal-only fixes, the two
+descriptor FIFO macros as a facing pair, reset synchronizers with both
+stages side by side, and no data cell in the clock tree
+(`runs/r017_spare_cells.rst`, `runs/r019_eco_clock_nets.rst`). Its views are
+committed at 45daa80. R020 rebuilt R019's netlist, DEF and views byte for
+byte, and the figures below are those of R020.
 
 Releases are named by number, run and commit.
 
@@ -29,7 +34,7 @@ Releases are named by number, run and commit.
 |---|---|---|---|
 | 1.0 | R009 | 8dfd831 | passed (`runs/r009_shift_hold_eco.rst`) |
 | 1.1 | R011 | 3753372 | passed (`runs/r011_shift_reference.rst`) |
-| 1.2 | none yet | | R017 is its candidate, with the open slew item |
+| 1.2 | R020 | 45daa80 | passed (`runs/r020_release_1_2.rst`) |
 
 ## RTL freeze
 
@@ -42,34 +47,39 @@ outline.
 ## Targets and results
 
 Each measured figure names the run and commit that produced it. Sign-off
-figures come from `signoff run signoff/joliet_cix.toml` on R017's build, with
-its views committed at fae1717.
+figures come from the sign-off command in the release run, and the others
+from the own scripts that `make signoff` ran after it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| clk_core setup at SS, routed, sign-off | 1.12 ns | +9.2 ps in func and capture (+222.8 at TT, +307.3 at FF) | R017, fae1717 |
-| Hold at SS, TT, FF, sign-off | 0 ps | func, capture and shift +28.2, +21.4, +8.9 ps | R017, fae1717 |
-| Removal and output hold in shift | 0 ps | removal +41.8 ps, output hold +8.5 ps, both at FF | R017, fae1717 |
-| Bucket loop (C stage) at SS, routed | 1.12 ns | +70.3 ps slack (`scripts/c_loop_report.tcl`) | R017, fae1717 |
-| scan_en to every SE pin at SS | 1.0 ns | 671.4 ps (`scripts/scan_enable_report.tcl`) | R017, fae1717 |
-| OCC output gates in func, capture and shift | 0 ps with the clock uncertainty | least +11.5 ps, tclk-side hold at FF in shift (`scripts/occ_gating_report.tcl`) | R017, fae1717 |
-| Core cycles per descriptor, random flows | at most 1.5 | 1.206 (bench `+test=workload`) | R017, fae1717 |
-| FIFO read to response FIFO | at most 8 core cycles | 6 (RTL assertion on in every run) | R017, fae1717 |
-| Placed cells | about 50,000 | 40,280: 34,590 logic, 3,563 hold, 598 port, 857 clock tree, 672 spare, and 5,666 taps | R017, fae1717 |
-| Spare cells | about 2% of the logic | 672 in 48 groups of 14, all untouched (`scripts/spare_cell_report.tcl`) | R017, fae1717 |
-| Starting utilization, aspect | 56%, 1.6:1 | 55.95% after scan swap, 1.599 | R017, fae1717 |
-| Skew, insertion (own script) | 80 ps, 350 ps | clk_core 61.9 ps and 311.7 ps at SS, clk_line 33.3 and 191.9, hclk 59.3 and 189.0 | R017, fae1717 |
-| Clock slew at TT | 60 ps | 53.5 ps at most | R017, fae1717 |
-| Data slew at SS | 320 ps | **329.3 ps** at `far_slew_011279/A`, the only pin over (open) | R017, fae1717 |
-| Chains | at most 700 flops, one domain each | 16 chains, 105 to 524 flops, all flushed on the final netlist | R017, fae1717 |
-| SLVT share | at most 32% of cells | 2.5% | R017, fae1717 |
-| Static IR drop, sign-off | 3% per rail | VDD 2.58%, VSS 2.44%, at 80.4 mW, both at the low FIFO macro | R017, fae1717 |
-| Static IR drop, flow analysis | 3% per rail | VDD 1.50%, VSS 1.49% | R017, fae1717 |
-| Routing, DRC, LVS | clean | 0 router violations; DRC passes on the 77 of 384 windows that the command sampled; LVS (traced connectivity, no ASAP7 deck) passes | R017, fae1717 |
-| Mutants caught, coverage | 26 of 30, 14 of 20; 90% lines and branches | 30 of 30, 19 of 20; 100% lines and branches (99.5% and 98.7% by the main bench alone) | R017, fae1717 |
+| clk_core setup at SS, routed, sign-off | 1.12 ns | +13.8 ps in func and capture (+208.5 at TT, +298.1 at FF) | R020, 45daa80 |
+| Hold at SS, TT, FF, sign-off | 0 ps | func +26.8, +16.6, +7.2 ps; shift +26.8, +18.5, +7.2; capture +26.8, +16.9, +7.2 | R020, 45daa80 |
+| Removal and output hold in shift | 0 ps | removal +37.8 ps, output hold +10.8 ps, both at FF | R020, 45daa80 |
+| Bucket loop (C stage) at SS, routed | 1.12 ns | +80.4 ps slack (`scripts/c_loop_report.tcl`) | R020, 45daa80 |
+| scan_en to every SE pin at SS | 1.0 ns | 679.7 ps (`scripts/scan_enable_report.tcl`) | R020, 45daa80 |
+| OCC output gates in func, capture and shift | 0 ps with the clock uncertainty | least +11.9 ps, tclk-side hold at FF in shift (`scripts/occ_gating_report.tcl`) | R020, 45daa80 |
+| Core cycles per descriptor, random flows | at most 1.5 | 1.206 (bench `+test=workload`) | R020, 45daa80 |
+| FIFO read to response FIFO | at most 8 core cycles | 6 (RTL assertion on in every run) | R020, 45daa80 |
+| Placed cells | about 50,000 | 40,544: 34,506 logic, 3,947 hold, 598 port, 821 clock tree, 672 spare, and 5,666 taps | R020, 45daa80 |
+| Spare cells | about 2% of the logic | 672 in 48 groups of 14, all untouched (`scripts/spare_cell_report.tcl`) | R020, 45daa80 |
+| Starting utilization, aspect | 56%, 1.6:1 | 55.95% after scan swap, 1.599 | R020, 45daa80 |
+| Skew, insertion (own script) | 80 ps, 350 ps | clk_core 62.4 ps and 315.5 ps at SS, clk_line 24.8 and 188.7, hclk 2.8 and 115.5 | R020, 45daa80 |
+| Clock slew at TT | 60 ps | 55.9 ps at most | R020, 45daa80 |
+| Data slew at SS | 320 ps | 261.8 ps at most | R020, 45daa80 |
+| Chains | at most 700 flops, one domain each | 16 chains, 105 to 524 flops, all flushed on the final netlist | R020, 45daa80 |
+| SLVT share | at most 32% of cells | 2.4% | R020, 45daa80 |
+| Static IR drop, sign-off | 3% per rail | VDD 2.57%, VSS 2.43%, at 80.2 mW, both at the low FIFO macro | R020, 45daa80 |
+| Static IR drop, flow analysis | 3% per rail | VDD 1.49%, VSS 1.52% | R020, 45daa80 |
+| Routing, DRC, LVS | clean | 0 router violations; DRC passes on the 77 of 384 windows that the command sampled; LVS (traced connectivity, no ASAP7 deck) passes | R020, 45daa80 |
+| Mutants caught, coverage | 26 of 30, 14 of 20; 90% lines and branches | by the design's bench alone, which binds at a release: 27 of 30, 19 of 20; 99.5% lines, 98.7% branches (30 of 30 and 100% with the OCC, scan and reset benches) | R020, 45daa80 |
 
 Timing through the RAMs rests on their typical-only views, derated 10%, so
-those figures are estimates. The one surviving mutant (106) holds bit 0 of
+those figures are estimates. Three mutants of the test-mode logic survive
+the design's bench alone (10 in the reset synchronizer's test bypass, 16 in
+the line OCC's shift detection, 18 at the hclk mux select), since that bench
+runs in func only; the OCC, scan and reset benches of the full run catch
+them, and the uncovered lines are those of the OCC's shift detection
+(`rtl/cix_occ.v` lines 71 to 74). The one mutant that no bench catches (106) holds bit 0 of
 `push_source` in the egress packer at 0 while no beat is pushed, which
 changes only `m_axis_tdata` while `m_axis_tvalid` is low, a value that the
 interface leaves undefined. Its twin on `push_dest` (mutant 91) survived
@@ -78,26 +88,23 @@ hold while the port is idle (interface section 4.1).
 
 ## Known weaknesses
 
-- The ECO round's far-load step puts its buffer at the far pins' own place,
-  which cannot help a pin whose own wire is slow: in R017 the repeater
-  `wire10537` read 328.6 ps at its input, and the buffer put in front of it
-  reads 329.3 ps at SS against 320 ps (`signoff/pending`). The net needs its
-  repeater moved toward the driver, or a stronger driver.
-- The pin-register rule of global placement (`flow/lib/global_place.tcl`)
-  also followed the macro clock pins, whose net is still the unbuffered root
-  clock net there, and the tie nets, so registers on those nets were moved
-  beside a macro pin. In R017 (and R016) the first stages of the reset
-  synchronizers stand in the level-macro channel at about (203, 113) um and
-  their second stages in the FIFO channel at about (22, 43) um, up to
-  180 um apart. Their paths meet timing, but each synchronizer loses
-  settling time to that wire, and the hclk skew (59.3 ps) comes mostly from
-  one such sink. The rule now skips held clock nets and tie nets, which puts
-  both stages side by side at about (77, 10) um at placement, but no full
-  run has been made with it.
-- The spare stage moved a blocked group to the nearest clear point without
-  bounds, so group 16 of R017 stands at x = 2.27 um, inside the west strip
-  that the port buffers use. The search now stays inside the spare region,
-  checked at placement only.
+- The ECO round's far-load step now puts its buffer halfway between the
+  net's driver and the slow pins, since R017's buffer at the slow pin's own
+  place saw the same wire (329.3 ps against 320 ps at SS). In R018 and R019
+  no pin came near the limit, so that placement has not yet run on a real
+  net.
+- Up to R018 the ECO round's setup repair could buffer a clock net: in R018
+  it split the output net of a clock gate with a BUFx2 of the data library,
+  six registers arrived 21.7 ps late at FF, and hold fell to +2.9 ps. The
+  round now holds the clock nets as placement does (R019). Since the
+  commit after release 1.2, `scripts/clock_report.tcl` also fails on a data
+  cell in the clock network, so the release run itself did not run that
+  check; it was run on R020's database afterwards
+  (`runs/r019_eco_clock_nets.rst`, `runs/r020_release_1_2.rst`).
+- The least hold, +7.2 ps at FF in every mode (R019), ends at the `wd_in[40]`
+  pin of a bank macro, whose hold figure rests on the typical-only view.
+  Flat timing at the top has read hold inside a block 4 to 6 ps worse than
+  the block alone, which would leave about 1 to 3 ps there.
 - The ECO round's shift session splits nets that keep their extracted
   parasitics, which made its 10 ps of shift hold 9 ps optimistic in R016
   (`runs/r017_spare_cells.rst`). Its second pass on re-read parasitics is
@@ -118,16 +125,17 @@ hold while the port is idle (interface section 4.1).
   from the sign-off command's pin in R011. The sign-off's pin lies behind a
   clock gate, which a plain OpenSTA session leaves unclocked in shift, so a
   view with that pin lost its port budgets on read-back (R015).
-- Every ECO round so far met DRT-1231 on a register pin that no ECO move
-  touches (a D pin up to R015, an SE pin on a scan_en leaf net in R016, an
-  SI pin in R017). The round retries with that net unrouted. A trial in
+- Every ECO round up to R017 met DRT-1231 on a register pin that no ECO
+  move touches (a D pin up to R015, an SE pin on a scan_en leaf net in R016,
+  an SI pin in R017). The round retries with that net unrouted. A trial in
   R013 met the same error at another thread count and with the fill placed
-  before routing; the cause in the router is not known.
+  before routing. The rounds of R018 and R019, at 14 threads, routed in one
+  attempt; the cause in the router is not known.
 - The clock tree is built and trimmed on placement estimates, which take
   every clock net on M5, while the routed leaf nets run about three
   quarters of their length on M2 and M3 (`make clock-routes`). The spread
   of clk_core grows from 34.5 ps there to 56.3 ps at global route in R016,
-  and from 54.5 to 56.9 ps in R017.
+  from 54.5 to 56.9 ps in R017, and from 49.3 to 52.4 ps in R018 (release 1.2).
   Three attempts to balance on global-route parasitics or a closer estimate
   were worse: a trim at global route (R007, and in R013 within incremental
   routing) stopped the next repair with EST-0104 and widened the spread, and
@@ -216,14 +224,16 @@ supply), `signoff run --early` on the placed database,
 `scripts/check_floorplan.tcl` (floorplan, outline and scan targets), the scan
 flush simulation through every chain of the placed netlist, the four-state
 reset simulation on the RTL and the synthesized netlist, and the OCC
-simulation. Every flow stage runs at 8 threads, the count at which the run
-records were made.
+simulation. Every flow stage runs at 14 threads, the count pinned in
+`flow/flow.mk` since R018 (runs up to R017 were made at 8).
 
 `make signoff` builds the routed GDS and the hand-off views from a clean
-checkout (77 minutes of flow at 8 threads in R013 on one 15-core machine,
-about 170 minutes in R017 on a slower one), runs the full sign-off command (15 minutes at `CORES=6`), and
+checkout (123 minutes of flow at 14 threads in R018 on one 15-core machine
+at 2.0 GHz, where R017 took about 170 minutes at 8), runs the full sign-off
+command (about 16 minutes at `CORES=14`), and
 then the own scripts: floorplan check, clock skew and insertion at SS, TT and
-FF, SLVT share, C loop timing, scan_en delay to every SE pin, the OCC output
+FF and the cells of the clock network (tree cells, clock gates and clock
+wrapper gates only), SLVT share, C loop timing, scan_en delay to every SE pin, the OCC output
 gates in func, capture and shift (`scripts/occ_gating_report.tcl`: the fast
 enable against the fast clock, and the tclk enable, test_mode and scan_en
 moved from the tclk fall at the port up to 4.0 ns later, against tclk), hold
@@ -236,7 +246,7 @@ and the read-back of the committed views outside the flow
 `make record` then writes the run's figures into `runs/signoff.csv`, which
 the command's record check compares with the next run. `make negatives`
 runs each own script once on a deliberately bad input and passes only if
-every one of them fails (14 of 14 cases on the databases of R016's first ECO round). `make
+every one of them fails (15 of 15 cases on R019's databases with the scripts of 45daa80, and the clock case again with the clock cell check added after it). `make
 clock-routes` reports the routed length and layers of every clock tree net
 (`scripts/clock_route_report.py`), and `make fifo-nets` the length of the
 descriptor FIFO nets and the slack through the FIFO pins, at global route and
