@@ -252,7 +252,8 @@ carries them. They are not counted above.
 
 Each domain has its own active-low reset. rst_core_n and rst_line_n are
 asserted asynchronously and released through synchronizers inside the block.
-hresetn must be released synchronously to hclk, as AHB requires. Each reset
+hresetn may be asserted at any time and must be released synchronously to
+hclk, as AHB requires. Each reset
 must be held for the minimum length below with every clock that it reaches
 running. The third column lists the ports of the block while the reset is
 asserted.
@@ -283,9 +284,9 @@ three resets is free.
 ------------
 
 All three resets are held asserted until the clocks run. The counts of
-section 4.1 start once each fast clock passes its OCC, a few cycles after it
-starts. Software then writes SEGMENT_PAGES and SEED before it relies on their
-values.
+section 4.1 start once each fast clock passes its OCC, by the fourth rising
+edge of the fast clock. Software then writes SEGMENT_PAGES and SEED before it
+relies on their values.
 
 4.3 Neighbours in Reset
 -----------------------
@@ -611,6 +612,9 @@ Step  Action
       scan_en, and give one tclk pulse.
 5     After a fast capture, wait at least 20 ns (two tclk periods)
       before scan_en rises or tclk pulses. Then continue at step 2.
+6     To return to func, hold rst_core_n, rst_line_n and hresetn
+      asserted, lower test_mode with tclk low, and release the resets
+      as at power-up.
 ====  ==============================================================
 
 7.5 Test-Mode Timing

@@ -19,8 +19,8 @@ Specification. The port behaviour below applies in functional mode
 =======
 
 The block has one parameter, ``INSERT_WINDOW`` (default 12, legal 6 to 12). It
-changes throughput under single-bank traffic and nothing else seen at the
-ports.
+changes throughput under bank conflicts, and the BANK_STALLS count, and
+nothing else seen at the ports.
 
 The top level ``joliet_cix`` has the ports listed below.
 
@@ -67,7 +67,9 @@ test_occ_double        in    1      tclk      two capture pulses instead of one
 
 All outputs of the descriptor, response and egress interfaces are driven by
 flops, and their inputs go only into flops. The four clocks
-are asynchronous to each other.
+are asynchronous to each other. Each clock may run at or below its rated
+frequency, in any ratio to the others. The wait-state ranges of 5.3 hold at
+the rated periods.
 
 
 2 Descriptor Stream
@@ -86,7 +88,12 @@ desc_ready is low in each of these cases:
 
 * while the line logic or the core logic is in reset (section 6),
 * after a core reset until the flow table has been cleared,
-* while the descriptor FIFO (64 entries) and the input slice are full.
+* while 64 accepted descriptors wait to be read, in the FIFO and the input
+  slice together.
+
+desc_ready rises at most 260 clk_core and 4 clk_line cycles after rst_core_n
+rises, and at most 6 clk_line cycles after rst_line_n rises, when no other
+reset holds it low.
 
 The FIFO fills when the core stops reading it, which happens under response
 back-pressure, under egress back-pressure, at a segment end (section 7.8) and
@@ -122,7 +129,9 @@ number of cycles. The response FIFO holds 16 words, and when it has no room
 for another insert the core stops reading descriptors.
 
 Each accepted descriptor gets one response, in acceptance order,
-except descriptors discarded by a reset (section 6).
+except descriptors discarded by a reset (section 6). In an idle block the
+response to a lone descriptor is presented within 6 clk_line and 10 clk_core
+cycles of its acceptance.
 
 3.2 Response Word
 -----------------
@@ -289,8 +298,8 @@ is asserted. It does not cover the table clear that follows the reset.
 SEED_PENDING is set from the end of a SEED write until the segment end that
 applies the seed has been seen on hclk, and also while a seed delivered to the
 core before an hresetn is still pending there. CONFIG_BUSY is set from the end of a
-write to CONTROL (with ROLLOVER set), SEGMENT_PAGES or SEED until the core has
-taken it.
+write to CONTROL (with ROLLOVER set), SEGMENT_PAGES or SEED until the core's
+acknowledge has reached hclk.
 
 5.3 Transfers
 -------------
@@ -360,9 +369,11 @@ BANK_STALLS depends on timing and is not predicted by the reference model.
 -----------------
 
 A write to SEGMENT_PAGES, SEED or CONTROL is carried to the core by a
-handshake. The configuration in use is the core's copy.
+handshake. The configuration in use is the core's copy. A configuration write
+reaches the core within 5 clk_core cycles after its data phase ends.
 
-SEGMENT_PAGES is compared with the page count at each leaf seal. A segment
+SEGMENT_PAGES is compared with the page count at each leaf seal. A full page
+seals once the other leaf page has drained. A segment
 ends at the seal of the first leaf page whose number in the segment, counted
 from 1, is at least SEGMENT_PAGES plus one. While the open page is the last of
 its segment, no insert is started for the next page, so a segment ended by its
@@ -390,9 +401,10 @@ segment end is already in progress.
 Each reset, its minimum length and the logic that it clears are given in the
 Joliet-CIX Specification, section 5. At the ports a reset takes effect as
 follows. rst_core_n and rst_line_n are asserted asynchronously. A handshake
-output (desc_ready, resp_valid, m_axis_tvalid) is low from the second rising
-edge of its own clock after the reset input falls, at the latest, and stays low
-while the logic behind it is in reset. A descriptor accepted at the first of
+output (desc_ready, resp_valid, m_axis_tvalid) is sampled low at the second
+rising edge of its own clock after the reset input falls, at the latest, so
+only the first edge can still complete a transfer. It stays low while the
+logic behind it is in reset. A descriptor accepted at the first of
 those edges is discarded together with the logic behind it. The block keeps
 no transfer that a port accepts while that logic is in reset. A response or
 egress beat taken at that edge was valid before the reset, and the writer and

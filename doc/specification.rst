@@ -163,12 +163,13 @@ written to the first macro (X0) at address k and entry 2k+1 to the second (X1)
 at address k, so beat k of the page is {X1[k], X0[k]}. There are two leaf pages
 (A and B). Entries fill one page while the other drains.
 
-A page seals when its 512th entry is written, or at a segment end when it holds
-at least one entry. A sealed page drains its written entries only, beat by
-beat, and ends with a half beat when it holds an odd number of entries. A
-page takes new entries only after its previous contents have drained, so no
-entry is overwritten before it has left. Leaf pages are numbered from 0 within
-each segment.
+A full page seals once its 512th entry has been written and the other leaf
+page has drained. At a segment end a page seals when it holds at least one
+entry. A sealed page drains its written entries only, beat by beat, and ends
+with a half beat when it holds an odd number of entries. A page takes new
+entries only after its previous contents have drained, so no entry is
+overwritten before it has left. Leaf pages are numbered from 0 within each
+segment.
 
 1.7 Interior Levels
 -------------------
@@ -404,6 +405,9 @@ tclk       10 ns    test controller  every chain in shift, hclk domain in   300 
 Clocks are defined on their ports under the port names, in each mode in
 which they run. No generated clock is defined at an OCC or at the hclk mux.
 
+cix_clock_gate is the kit's latch-based integrated clock gate: enable or
+test_enable, taken while clk is low, passes the following high phase of clk.
+
 4.2 Modes
 ---------
 
@@ -435,14 +439,14 @@ fast clock that changes only while the fast clock is low, and it is set only
 after tclk_enable has been seen low through a synchronizer. Neither side can
 cut a pulse of the other.
 
-In func the OCC passes its PLL clock once fast_enable has been set, a few
-fast cycles after power-up or after test_mode falls. In shift it passes tclk.
-In capture, the OCC whose test_occ input is set synchronizes the fall of
-scan_en into its fast clock, passes exactly one full pulse (two when
-test_occ_double is set), and then holds its output low until scan_en rises.
-The other OCC passes nothing. The OCC registers are not scan flops, since they
-make the test clocks. They need no reset because each settles from its static
-inputs within a few cycles.
+In func the OCC passes its PLL clock once fast_enable has been set, by the
+fourth rising edge of the fast clock after power-up or after test_mode falls.
+In shift it passes tclk. In capture, the OCC whose test_occ input is set
+synchronizes the fall of scan_en into its fast clock, passes exactly one full
+pulse (two when test_occ_double is set), and then holds its output low until
+scan_en rises. The other OCC passes nothing. The OCC registers are not scan
+flops, since they make the test clocks. They need no reset because each
+settles from its static inputs within a few cycles.
 
 The hclk root is a static mux (cix_clock_mux, u_hclk_mux) on test_mode, which
 selects tclk in test mode. In shift and capture the timing constraints hold
@@ -470,6 +474,8 @@ The OCCs rely on the tester protocol below.
    step 3 ensures.
 #. After test_mode rises, the tester waits at least 20 ns before the first
    tclk pulse, while the fast side stops (within 4 fast cycles).
+#. To return to func, hold rst_core_n, rst_line_n and hresetn asserted, lower
+   test_mode with tclk low, and release the resets as at power-up.
 
 
 5 Resets
@@ -796,10 +802,11 @@ per descriptor with random flows, or 595 M descriptors per second.
 
 Each insert makes one read and one write in its bank. At one insert per core
 cycle with random flows, each bank is therefore busy about half the time. A
-write-back that meets a read waits in the window, which rarely fills. The core
-can take one descriptor per cycle, and the line rate sets the figure at
-1.143. The margin to the bar is 0.357 cycles per descriptor. Traffic to one
-bank runs at 2 cycles per insert, which the bar does not cover.
+write-back that meets a read waits in the window, which rarely fills. At
+INSERT_WINDOW 12 the core can take one descriptor per cycle, and about one per
+1.14 cycles at 6. The line rate sets the figure at 1.143. The margin to the
+bar is 0.357 cycles per descriptor. Traffic to one bank runs at 2 cycles per
+insert, which the bar does not cover.
 
 7.2 Egress
 ----------
