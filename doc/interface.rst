@@ -370,7 +370,9 @@ BANK_STALLS depends on timing and is not predicted by the reference model.
 
 A write to SEGMENT_PAGES, SEED or CONTROL is carried to the core by a
 handshake. The configuration in use is the core's copy. A configuration write
-reaches the core within 5 clk_core cycles after its data phase ends.
+reaches the core within 5 clk_core cycles after its data phase ends. Each
+transfer carries only the register that was written, so the core's copy of
+the other one is unchanged.
 
 SEGMENT_PAGES is compared with the page count at each leaf seal. A full page
 seals once the other leaf page has drained. A segment

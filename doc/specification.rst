@@ -235,10 +235,17 @@ flushes a pending seed and counts in SEGMENTS.
 A new seed is taken at a segment end, because a bucket hashed with one seed
 cannot be found with another. The flush sends each valid head of the table as
 an eviction record with flush set, the old seed and the number of the closing
-segment, and then clears the bucket. The flush visits set 0 to 255. For each
-set it takes bank 0 to 3, and in each bucket way 0 before way 1. A full table
-gives 2,048 flush records. They follow the insert records of the segment on
-tdest 3, in the same packet.
+segment. It visits set 0 to 255. For each set it takes bank 0 to 3, and in
+each bucket way 0 before way 1. A full table gives 2,048 flush records. They
+follow the insert records of the segment on tdest 3, in the same packet.
+
+The four banks of a set are read in one cycle, and the set's heads go to the
+eviction queue two a cycle. The set is read again while heads remain, because
+a macro's output holds for one cycle only. A set that held a head is then
+cleared in all four banks in one cycle, as in the table clear, and an empty
+set is not written. The flush of an empty table thus takes 256 cycles, and
+that of a full table 1,280 (five a set), which the egress drains at one beat
+of two records a cycle.
 
 The window is empty before the flush starts, and the seed switches only after
 the flush. No write-back of the closing segment can land on a flushed set, and
@@ -1081,6 +1088,13 @@ replaced by a segment label per page and a page generation bit per interior
 address. The AXI4-Stream output queue, back-pressure and the choice between
 leaf and eviction beats are replaced by free timing. The interior write-port
 conflict, the table clear and the resets are left out.
+
+The page model's flush sends one record a step on the room of one record,
+where the design sends up to two a cycle on the room of a pair (committed
+below 14 of 16). With pairs at 4 slots the model deadlocked, because a
+pair's room (below 2) lay under the three records at which a running queue
+sends a pair. With pairs at 5 slots it ran past its time limit. At design
+size a pair's room lies far above those three records.
 
 9.4 Results
 -----------

@@ -58,8 +58,10 @@ foreach file [list $floorplan_db $placed_db] {
 # Flow settings
 # ------------------------------------------------------------------------------
 
-result [expr {abs(100.0 * $core_utilization - $target_utilization) < 1e-6}] "setting utilization" [format "%.1f %%" [expr {100.0 * $core_utilization}]]
-result [expr {abs($core_aspect - $target_aspect) < 1e-6}] "setting aspect" $core_aspect
+lassign $core_size setting_width setting_height
+result [expr {abs($setting_width + 2 * $core_margin - [lindex $frozen_die 0]) < 1e-3
+              && abs($setting_height + 2 * $core_margin - [lindex $frozen_die 1]) < 1e-3}] "setting core" \
+    [format "%.3f x %.3f um, margin %.3f um" $setting_width $setting_height $core_margin]
 result [expr {$scan_chain_limit <= $target_chain_limit}] "setting chain limit" $scan_chain_limit
 result [expr {[lindex $signal_layers 1] eq $target_signal_top}] "setting signal layers" [join $signal_layers ..]
 result [expr {[lindex $supply_layers 1] eq $target_supply_top}] "setting supply layers" [join $supply_layers ..]

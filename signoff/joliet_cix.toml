@@ -93,7 +93,7 @@ reason = "OCC programming inputs from the tester, synchronized into each OCC's f
 # arrives
 [[crossing]]
 scheme = "qualified"
-from   = ["config_segment_pages[*]_reg", "config_rollover_reg", "config_seed[*]_reg", "config_seed_write_reg"]
+from   = ["config_segment_pages[*]_reg", "config_pages_write_reg", "config_rollover_reg", "config_seed[*]_reg", "config_seed_write_reg"]
 reason = "AHB configuration, held from the request toggle until its acknowledge, loaded in clk_core on the synchronized request"
 
 [[crossing]]

@@ -224,6 +224,15 @@ package cix_bench_pkg;
         int           doubtful_count;
         int           doubtful_limit;
 
+        // A SEED write that meets the apply step of a segment end may be
+        // applied at that end or the next. Commits wait until a STATUS read
+        // tells which.
+        bit           seed_undecided;
+
+        // A ROLLOVER written while inserts wait for their responses ends the
+        // segment after the insert count that DESCRIPTORS gave.
+        longint       segment_end_insert = -1;
+
         function new();
             power_up();
         endfunction
@@ -252,6 +261,8 @@ package cix_bench_pkg;
             count_flush_records    = 0;
             count_leaf_pages       = 0;
             count_segments         = 0;
+            seed_undecided         = 0;
+            segment_end_insert     = -1;
             epoch++;
         endfunction
 
@@ -507,7 +518,7 @@ package cix_bench_pkg;
             logic [47:0]  expected;
             logic [47:0]  seen;
 
-            while (!commit_hold && observed_responses.size() > 0) begin
+            while (!commit_hold && !seed_undecided && observed_responses.size() > 0) begin
                 seen = observed_responses.pop_front();
                 if (pending_descriptors.size() == 0) begin
                     fail($sformatf("response %h with no descriptor outstanding", seen));
@@ -520,7 +531,33 @@ package cix_bench_pkg;
                 if (seen !== expected)
                     fail($sformatf("response %0d to descriptor %h: expected %s, seen %s", responses_checked,
                                    descriptor, response_text(expected), response_text(seen)));
+                if (count_descriptors == segment_end_insert) begin
+                    segment_end_insert = -1;
+                    segment_end();
+                end
             end
+        endfunction
+
+        function void segment_end_after(input longint inserts);
+            if (inserts < count_descriptors)
+                fail($sformatf("segment end after insert %0d, model already at %0d", inserts, count_descriptors));
+            if (inserts <= count_descriptors)
+                segment_end();
+            else
+                segment_end_insert = inserts;
+        endfunction
+
+        // applied: the seed took effect at the segment end that it met, whose
+        // flush the model has already done
+        function void resolve_seed(input logic [31:0] value, input bit applied);
+            if (applied) begin
+                seed_current = value;
+            end else begin
+                seed_next    = value;
+                seed_pending = 1;
+            end
+            seed_undecided = 0;
+            compare_responses();
         endfunction
 
         function void compare_beats(input int tdest);
@@ -744,6 +781,22 @@ module joliet_cix_tb;
 
     localparam logic [31:0] ID_VALUE = 32'h4349_5801;
 
+    // Insert window of the default build
+    localparam int INSERT_WINDOW = 12;
+
+    // Parts of the FIFO read stop at a segment end, in clk_core cycles
+    localparam int STOP_LANDING = INSERT_WINDOW + 8;
+    localparam int STOP_FLUSH   = 256;
+    localparam int STOP_CONTROL = 64;
+
+    // The ports do not show when a segment end starts or when a read
+    // resumes. A configuration write is taken as reaching the core at most 5
+    // clk_core cycles after its data phase, and a lone descriptor as answered
+    // at most 6 clk_line and 10 clk_core cycles after its FIFO read.
+    localparam int CONFIG_CORE_CYCLES = 5;
+    localparam int ANSWER_LINE_CYCLES = 6;
+    localparam int ANSWER_CORE_CYCLES = 10;
+
     real   core_period   = 1.12;
     string test_name     = "workload";
     int    seed          = 1;
@@ -833,7 +886,7 @@ module joliet_cix_tb;
     logic         resp_ready = 1'b0;
 
     wire          m_axis_tvalid;
-    logic         m_axis_tready = 1'b0;
+    wire          m_axis_tready;
     wire  [255:0] m_axis_tdata;
     wire  [31:0]  m_axis_tkeep;
     wire          m_axis_tlast;
@@ -937,6 +990,12 @@ module joliet_cix_tb;
     real          core_release_time           = -1.0e9;
     int           accepted_at_line_reset_edge = 0;
 
+    // Reset levels at the previous edge. A reset that falls at the very time
+    // of an edge is counted from that edge, whichever process runs first.
+    bit           line_previous_rst_line_n = 1'b1;
+    bit           line_previous_rst_core_n = 1'b1;
+    bit           core_previous_rst_core_n = 1'b1;
+
     function automatic logic [127:0] new_descriptor(input logic [31:0] digest);
         logic [39:0] offset;
 
@@ -994,6 +1053,18 @@ module joliet_cix_tb;
     end
 
     // =========================================================================
+    // Segment-end timing record
+    // =========================================================================
+
+    bit           gap_recording   = 0;
+    real          response_times [$];
+    real          beat_times [$];
+    real          ready_low_times [$];
+
+    bit           flush_recording = 0;
+    logic [127:0] flush_records [$];
+
+    // =========================================================================
     // Response sink
     // =========================================================================
 
@@ -1017,11 +1088,44 @@ module joliet_cix_tb;
         response_waiting  = resp_valid && !resp_ready;
         response_held     = resp_data;
 
-        if (ports_judged && resp_valid && resp_ready)
+        if (ports_judged && resp_valid && resp_ready) begin
             model.response_taken(resp_data);
+            if (gap_recording)
+                response_times.push_back($realtime);
+        end
 
         resp_ready <= #HOLD !resp_ready_stall && random.chance(resp_ready_percent);
     end
+
+    // =========================================================================
+    // Held eviction TLAST
+    // =========================================================================
+
+    // The last eviction beat of a segment can be held at the port, so that a
+    // register write can be placed against the end of the segment. The ready
+    // follows the presented beat in the same cycle, as AXI4-Stream allows.
+    logic         egress_ready       = 1'b0;
+    logic         drive_last_hold    = 1'b0;
+    logic         last_hold          = 1'b0;
+    bit           last_held          = 0;
+    logic [127:0] last_held_data     = '0;
+    real          eviction_last_time = 0.0;
+
+    initial forever begin
+        wait (drive_last_hold !== last_hold);
+        last_hold = drive_last_hold;
+    end
+
+    real          core_edge_time     = 0.0;
+    real          hclk_edge_time     = 0.0;
+
+    always @(posedge clk_core)
+        core_edge_time = $realtime;
+
+    always @(posedge hclk)
+        hclk_edge_time = $realtime;
+
+    assign m_axis_tready = egress_ready && !(last_hold && m_axis_tvalid && m_axis_tdest == 2'd3 && m_axis_tlast);
 
     // =========================================================================
     // Egress sink
@@ -1078,7 +1182,28 @@ module joliet_cix_tb;
             model.beat_taken(int'(m_axis_tdest), m_axis_tdata, m_axis_tkeep, m_axis_tlast);
         end
 
-        m_axis_tready <= #HOLD !egress_ready_stall && random.chance(egress_ready_percent);
+        if (gap_recording) begin
+            if (m_axis_tvalid && m_axis_tready)
+                beat_times.push_back($realtime);
+            if (!m_axis_tready)
+                ready_low_times.push_back($realtime);
+        end
+
+        if (ports_judged && m_axis_tvalid && m_axis_tready && m_axis_tdest == 2'd3) begin
+            if (m_axis_tlast)
+                eviction_last_time = $realtime;
+            if (flush_recording && m_axis_tdata[120])
+                flush_records.push_back(m_axis_tdata[127:0]);
+            if (flush_recording && m_axis_tkeep[16] && m_axis_tdata[248])
+                flush_records.push_back(m_axis_tdata[255:128]);
+        end
+
+        if (last_hold && m_axis_tvalid && m_axis_tdest == 2'd3 && m_axis_tlast) begin
+            last_held      = 1;
+            last_held_data = m_axis_tkeep[16] ? m_axis_tdata[255:128] : m_axis_tdata[127:0];
+        end
+
+        egress_ready <= #HOLD !egress_ready_stall && random.chance(egress_ready_percent);
     end
 
     // =========================================================================
@@ -1114,13 +1239,16 @@ module joliet_cix_tb;
         if (line_edges_after_core_reset < 99)
             line_edges_after_core_reset <= line_edges_after_core_reset + 1;
 
-        if (ports_judged && !rst_line_n && line_edges_after_line_reset >= 1) begin
+        line_previous_rst_line_n <= rst_line_n;
+        line_previous_rst_core_n <= rst_core_n;
+
+        if (ports_judged && !rst_line_n && !line_previous_rst_line_n && line_edges_after_line_reset >= 1) begin
             if (desc_ready)
                 fail("desc_ready high in line reset");
             if (resp_valid)
                 fail("resp_valid high in line reset");
         end
-        if (ports_judged && line_edges_after_core_reset >= 1
+        if (ports_judged && line_edges_after_core_reset >= 1 && !(line_previous_rst_core_n && !rst_core_n)
             && (!rst_core_n || $realtime < core_release_time + 256.0 * core_period)) begin
             if (desc_ready)
                 fail("desc_ready high during core reset or table clear");
@@ -1132,7 +1260,8 @@ module joliet_cix_tb;
     always @(posedge clk_core) begin
         if (core_edges_after_core_reset < 99)
             core_edges_after_core_reset <= core_edges_after_core_reset + 1;
-        if (ports_judged && !rst_core_n && core_edges_after_core_reset >= 1 && m_axis_tvalid)
+        core_previous_rst_core_n <= rst_core_n;
+        if (ports_judged && !rst_core_n && !core_previous_rst_core_n && core_edges_after_core_reset >= 1 && m_axis_tvalid)
             fail("m_axis_tvalid high in core reset");
     end
 
@@ -2228,13 +2357,263 @@ module joliet_cix_tb;
                 fail("STATUS SEED_PENDING still set after the seed change");
         endtask
 
+        // ---------------------------------------------------------------------
+        // FIFO read stop at a segment end
+        // ---------------------------------------------------------------------
+
+        function void start_stop_record();
+            response_times.delete();
+            beat_times.delete();
+            ready_low_times.delete();
+            flush_records.delete();
+            gap_recording   = 1;
+            flush_recording = 1;
+        endfunction
+
+        function void end_stop_record();
+            gap_recording   = 0;
+            flush_recording = 0;
+        endfunction
+
+        // The stop measured here can only be shorter than the real one. The
+        // segment-end event lies between event_earliest and event_latest, and
+        // beats and ready-low cycles are counted from event_earliest.
+        function void check_stop(input string what, input real event_earliest, input real event_latest,
+                                 input real answered, input bit seed_change);
+            real stop;
+            int  beats;
+            int  ready_low;
+            int  bound;
+
+            stop = (answered - real'(ANSWER_LINE_CYCLES) * LINE_PERIOD - real'(ANSWER_CORE_CYCLES) * core_period
+                    - event_latest) / core_period;
+            beats = 0;
+            foreach (beat_times[k])
+                if (beat_times[k] > event_earliest && beat_times[k] <= answered)
+                    beats++;
+            ready_low = 0;
+            foreach (ready_low_times[k])
+                if (ready_low_times[k] > event_earliest && ready_low_times[k] <= answered)
+                    ready_low++;
+            bound = STOP_LANDING + beats + (seed_change ? STOP_FLUSH : 0) + STOP_CONTROL + ready_low;
+            note($sformatf("%s: FIFO reads stopped for at least %0.0f core cycles, bound %0d with %0d beats",
+                           what, stop, bound, beats));
+            if (stop > real'(bound))
+                fail($sformatf("%s: FIFO reads stopped for at least %0.0f core cycles, above the bound of %0d",
+                               what, stop, bound));
+        endfunction
+
+        // Flush records as seen at the port. Way order within a bucket is
+        // left to the model, since a record does not carry its way.
+        function void check_flush_records(input string what, input longint expected);
+            logic [9:0] bucket;
+            logic [9:0] previous;
+            int         heads;
+
+            if (longint'(flush_records.size()) != expected)
+                fail($sformatf("%s: %0d flush records at the port, %0d heads in the table", what,
+                               flush_records.size(), expected));
+            heads = 0;
+            foreach (flush_records[k]) begin
+                bucket = {flush_records[k][71:64], flush_records[k][63:62]};
+                heads  = k > 0 && bucket == previous ? heads + 1 : 1;
+                if (k > 0 && bucket < previous)
+                    fail($sformatf("%s: flush record %0d for set %0d bank %0d after set %0d bank %0d", what, k,
+                                   bucket[9:2], bucket[1:0], previous[9:2], previous[1:0]));
+                if (heads > 2)
+                    fail($sformatf("%s: %0d flush records for set %0d bank %0d", what, heads, bucket[9:2],
+                                   bucket[1:0]));
+                previous = bucket;
+            end
+        endfunction
+
+        // Responses are held back until the FIFO is full, so that the core
+        // reads the next segment as soon as the segment end lets it.
+        task rollover_with_backlog(input string what, input bit hitting);
+            logic [31:0] inserted;
+            longint      first;
+            longint      flushed;
+            real         written;
+            bit          seed_change;
+            int          next;
+
+            wait_quiet();
+            wait_egress_drained(40000.0);
+            seed_change = model.seed_pending;
+            flushed     = model.count_flush_records;
+            first       = model.count_descriptors;
+            start_stop_record();
+            resp_ready_stall = 1;
+            for (int k = 0; k < 100; k++)
+                send(hitting ? flow_hitting() : pool_flow());
+            #(400.0);
+            read_register(REG_DESCRIPTORS, inserted);
+            write_register(REG_CONTROL, 32'h1);
+            written = $realtime - HOLD;
+            model.segment_end_after(longint'(inserted));
+            resp_ready_stall = 0;
+            wait_answered(40000.0);
+            wait_segments_done(40000.0);
+            wait_egress_drained(40000.0);
+            end_stop_record();
+
+            next = int'(longint'(inserted) - first);
+            if (response_times.size() <= next) begin
+                fail($sformatf("%s: no response for the first insert of the next segment", what));
+                return;
+            end
+            check_stop(what, written, written + real'(CONFIG_CORE_CYCLES) * core_period, response_times[next],
+                       seed_change);
+            if (seed_change)
+                check_flush_records(what, model.count_flush_records - flushed);
+        endtask
+
+        task quiet_core_reset();
+            wait_quiet();
+            wait_egress_drained(40000.0);
+            pulse_core_reset(core_reset_length());
+            wait_core_out_of_reset();
+        endtask
+
+        // ---------------------------------------------------------------------
+        // SEED write against the apply step of a segment end
+        // ---------------------------------------------------------------------
+
+        task wait_segment_middle();
+            real start;
+
+            start = $realtime;
+            while (model.seed_pending || model.seed_undecided || model.leaf_entries.size() < 100
+                   || model.leaf_entries.size() > 250) begin
+                @(posedge clk_line);
+                if ($realtime - start > 20000.0) begin
+                    fail("no segment reached 100 entries with no seed pending");
+                    return;
+                end
+            end
+        endtask
+
+        // The last eviction beat of a flushing segment end is held at the
+        // port and let go so that it leaves offset_cycles before the address
+        // phase of a SEED write. The hclk edge is chosen among the next ones
+        // for its phase to clk_core, so the offset is met within 0.1 ns. STATUS
+        // read 200 ns later, long before the next segment can end, tells at
+        // which segment end the seed applies.
+        task seed_against_apply(input real offset_cycles);
+            logic [31:0] status;
+            logic [31:0] applying;
+            logic [31:0] written;
+            real         start;
+            real         now;
+            real         issue;
+            real         leave;
+            real         candidate;
+            real         aligned;
+            real         error;
+            real         best_error;
+            int          lead;
+            int          cycles;
+            bit          applied;
+            string       where;
+
+            if (!model.seed_pending) begin
+                wait_segment_middle();
+                set_seed(model.seed_current == 32'hA000_0001 ? 32'hB000_0001 : 32'hA000_0001);
+                if (model.leaf_entries.size() > 400)
+                    fail("SEED write ended too close to the page-count end for this step");
+            end
+            applying = model.seed_next;
+            written  = applying == 32'hA000_0001 ? 32'hB000_0001 : 32'hA000_0001;
+
+            last_held       = 0;
+            drive_last_hold = 1'b1;
+            start           = $realtime;
+            while (!last_held) begin
+                @(posedge clk_core);
+                if ($realtime - start > 20000.0) begin
+                    fail("no flushing segment end within 20 us");
+                    drive_last_hold = 1'b0;
+                    return;
+                end
+            end
+            if (!last_held_data[120])
+                fail("the last eviction beat of a flushing segment end holds no flush record");
+            if (model.seed_pending || model.seed_current !== applying)
+                fail("the model has not applied the seed by the last eviction beat of its segment end");
+            model.seed_undecided = 1;
+
+            @(posedge hclk);
+            #(HOLD);
+            now        = $realtime;
+            lead       = 0;
+            issue      = 0.0;
+            leave      = 0.0;
+            best_error = 1.0e9;
+            for (int edges = 2; edges <= 10; edges++) begin
+                candidate = hclk_edge_time + real'(edges) * HCLK_PERIOD;
+                cycles    = int'((candidate - offset_cycles * core_period - core_edge_time) / core_period);
+                aligned   = core_edge_time + real'(cycles) * core_period;
+                error     = candidate - offset_cycles * core_period - aligned;
+                if (error < 0.0)
+                    error = -error;
+                if (aligned - core_period / 2.0 > now + HOLD && error < best_error - 0.001) begin
+                    best_error = error;
+                    lead       = edges;
+                    issue      = candidate;
+                    leave      = aligned;
+                end
+            end
+            fork
+                begin
+                    repeat (lead - 2) @(posedge hclk);
+                    if (lead > 2)
+                        #(HOLD);
+                    write_register(REG_SEED, written);
+                end
+                begin
+                    #(leave - core_period / 2.0 - $realtime);
+                    drive_last_hold = 1'b0;
+                end
+            join
+
+            #(200.0);
+            read_status(status);
+            applied = !status[1];
+            where   = applied ? "that segment end" : "the next segment end";
+            note($sformatf("seed: SEED write issued %0.2f core cycles after the last eviction beat, applied at %s",
+                           (issue - eviction_last_time) / core_period, where));
+            model.resolve_seed(written, applied);
+        endtask
+
+        // One leaf page per segment and single-bank traffic, so that
+        // descriptors wait at every segment end. Each step meets one
+        // flushing segment end.
+        task run_seed_against_apply();
+            quiet_core_reset();
+            set_segment_pages(0);
+
+            // Bank 0 flows under seed A000_0001, three for each head
+            flow_pool = new[1536];
+            foreach (flow_pool[k])
+                flow_pool[k] = digest_for(32'hA000_0001, 0, random.range(0, 255), 22'(random.next32()));
+
+            for (int step = 0; step < 28; step++) begin
+                if (send_queue.size() < 1000)
+                    send_random(1000);
+                seed_against_apply(-7.0 + 0.5 * real'(step));
+            end
+            wait_answered(40000.0);
+        endtask
+
         // Review findings 2, 5, 6 and 12.
         task run_seed();
             int          count;
             int          records;
+            int          last;
             longint      flushed;
             logic [31:0] key_a;
             logic [31:0] key_b;
+            logic [31:0] status;
 
             check_hash_vectors();
 
@@ -2268,18 +2647,27 @@ module joliet_cix_tb;
                 end
             wait_answered(40000.0);
             flushed = model.count_flush_records;
-            seed_change_by_rollover(random.next32());
+            set_seed(random.next32());
+            wait_config_taken();
+            rollover_with_backlog("seed: full table", 1);
             if (model.count_flush_records - flushed != 2048)
                 fail($sformatf("%0d flush records for a full table", model.count_flush_records - flushed));
             expect_register(REG_EVICTIONS, 32'(model.count_evictions));
+            read_status(status);
+            if (status[1])
+                fail("STATUS SEED_PENDING still set after the seed change");
 
             // Seed change at a page-count end with write-backs in flight to the
             // buckets that the flush reads first
             note("seed: flush at a page-count end in line-rate traffic");
+            wait_quiet();
             set_segment_pages(0);
             make_pool(12);
             for (int k = 0; k < 12; k++)
                 flow_pool[k] = flow_at(k % 4, k / 4, 7 + k);
+            last    = 511 - model.leaf_entries.size();
+            flushed = model.count_flush_records;
+            start_stop_record();
             send_random(1200);
             while (model.leaf_entries.size() < 100)
                 @(posedge clk_line);
@@ -2287,6 +2675,17 @@ module joliet_cix_tb;
             if (model.leaf_entries.size() > 300)
                 fail("SEED write ended too close to the page-count end for this step");
             wait_answered(40000.0);
+            end_stop_record();
+
+            // The page seals once its last entry is written, which is before
+            // that insert's response reaches the port.
+            if (response_times.size() < last + 2)
+                fail("seed: no response for the first insert after the page-count end");
+            else
+                check_stop("seed: page-count end", response_times[last] - real'(ANSWER_LINE_CYCLES) * LINE_PERIOD
+                           - real'(ANSWER_CORE_CYCLES) * core_period, response_times[last], response_times[last + 1],
+                           1);
+            check_flush_records("seed: page-count end", model.count_flush_records - flushed);
 
             // Two writes before one segment end, then a write of the same value
             note("seed: two writes, then the same value again");
@@ -2300,6 +2699,18 @@ module joliet_cix_tb;
             seed_change_by_rollover(model.seed_current);
             send_random(50);
             wait_answered(40000.0);
+
+            note("seed: stop at a seed change on a near-empty table");
+            quiet_core_reset();
+            make_pool(300);
+            send_random(1);
+            wait_answered(40000.0);
+            set_seed(32'h0000_0001);
+            wait_config_taken();
+            rollover_with_backlog("seed: near-empty table", 0);
+
+            note("seed: SEED write against the end of a flushing segment end");
+            run_seed_against_apply();
         endtask
 
         // =====================================================================
@@ -2315,6 +2726,27 @@ module joliet_cix_tb;
             if (ahb_results[0].error != error_due)
                 fail($sformatf("held transfer to %s ended %s", register_name(request.address),
                                ahb_results[0].error ? "ERROR" : "OKAY"));
+        endtask
+
+        // hresetn alone, then a SEED write or a ROLLOVER. The core keeps its
+        // two-page segments until SEGMENT_PAGES itself is written.
+        task ahb_reset_then_write(input bit command);
+            set_segment_pages(1);
+            seed_change_by_rollover(32'hABCD_0123);
+            send_random(700);
+            #(300.0);
+            assert_ahb_reset();
+            release_ahb_reset(6);
+            expect_register(REG_SEGMENT_PAGES, 32'h0000_FFFF);
+            wait_answered(40000.0);
+            if (command)
+                rollover();
+            else
+                set_seed(32'h0000_1234);
+            send_random(3000);
+            wait_answered(40000.0);
+            wait_segments_done(5000.0);
+            expect_register(REG_LEAF_PAGES, 32'(model.count_leaf_pages));
         endtask
 
         // Review finding 7.
@@ -2544,6 +2976,11 @@ module joliet_cix_tb;
             expect_register(REG_SEGMENT_PAGES, 32'h0000_FFFF);
             expect_register(REG_SEED, '0);
             wait_answered(40000.0);
+
+            note("ahb: SEED write after hresetn alone");
+            ahb_reset_then_write(0);
+            note("ahb: ROLLOVER after hresetn alone");
+            ahb_reset_then_write(1);
             set_segment_pages(65535);
         endtask
 

@@ -47,10 +47,10 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG*}
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Utilization counts the netlist as it enters the floorplan, flops at their
-# scan-flop area, plus the twelve macros
-set core_utilization 0.56
-set core_aspect      1.6
+# Core fixed at RTL freeze, where the netlist at its scan-flop area plus the
+# twelve macros filled 56% of a 1.6:1 core. The die adds core_margin on
+# each side.
+set core_size        {237.006 148.230}
 set core_margin      1.08
 set macro_halo       1.08
 

@@ -12,7 +12,8 @@ link_design $design_name
 # Core size
 # ------------------------------------------------------------------------------
 
-# Flops count at the area of the scan flop that replaces them after this stage
+# The core is fixed (core_size). Starting utilization is reported with flops
+# at the area of the scan flop that replaces them after this stage.
 set db         [ord::get_db]
 set cell_area  0.0
 set macro_area 0.0
@@ -29,16 +30,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
-foreach lib [$db getLibs] {
-    if {[$lib findSite $site_name] ne "NULL"} {
-        set site [$lib findSite $site_name]
-    }
-}
-set site_width  [ord::dbu_to_microns [$site getWidth]]
-set row_height  [ord::dbu_to_microns [$site getHeight]]
-set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width  [expr {ceil(sqrt($core_area * $core_aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $core_aspect / $row_height) * $row_height}]
+lassign $core_size core_width core_height
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 
