@@ -798,6 +798,10 @@ module joliet_cix_tb;
     localparam int ANSWER_CORE_CYCLES = 10;
 
     real   core_period   = 1.12;
+
+    // clk_core runs at its rated frequency divided by core_slowdown
+    int    core_slowdown = 1;
+
     string test_name     = "workload";
     int    seed          = 1;
     bit    options_ready = 0;
@@ -828,7 +832,7 @@ module joliet_cix_tb;
     initial begin
         wait (options_ready);
         #(core_phase);
-        forever #(core_period / 2.0) clk_core = ~clk_core;
+        forever #(core_period * real'(core_slowdown) / 2.0) clk_core = ~clk_core;
     end
 
     initial begin
@@ -2728,6 +2732,81 @@ module joliet_cix_tb;
                                ahb_results[0].error ? "ERROR" : "OKAY"));
         endtask
 
+        // A SEED write on a quiet core with no seed pending, followed back to
+        // back by STATUS reads that must all show SEED_PENDING. The hclk edge
+        // that ends the write is chosen among the next ones for its phase to
+        // clk_core.
+        task seed_pending_from_write(input int slowdown, input real phase_target, input logic [31:0] value);
+            real   period;
+            real   candidate;
+            real   phase;
+            real   error;
+            real   best_error;
+            real   best_phase;
+            int    lead;
+            string when;
+
+            // Table clear at the rated rate
+            quiet_core_reset();
+            while (!desc_ready)
+                @(posedge clk_line);
+
+            @(posedge clk_core);
+            core_slowdown = slowdown;
+            period        = core_period * real'(slowdown);
+
+            ahb_lock();
+            repeat (2) @(posedge clk_core);
+            @(posedge hclk);
+            #(HOLD);
+
+            // Write end nearest the target phase
+            lead       = 0;
+            best_error = 1.0e9;
+            best_phase = 0.0;
+            for (int edges = 0; edges < 16; edges++) begin
+                candidate = hclk_edge_time + real'(edges + 2) * HCLK_PERIOD;
+                phase     = (candidate - core_edge_time) / period;
+                phase     = phase - real'(int'($floor(phase)));
+                error     = phase - phase_target;
+                if (error < 0.0)
+                    error = -error;
+                if (error > 0.5)
+                    error = 1.0 - error;
+                if (error < best_error - 0.001) begin
+                    best_error = error;
+                    best_phase = phase;
+                    lead       = edges;
+                end
+            end
+            repeat (lead) @(posedge hclk);
+            if (lead > 0)
+                #(HOLD);
+
+            // SEED write and STATUS reads
+            ahb_requests.push_back(ahb_request(1, REG_SEED, value, 3'b010));
+            repeat (12)
+                ahb_requests.push_back(ahb_request(0, REG_STATUS, '0, 3'b010));
+            ahb_run(1);
+            ahb_busy = 0;
+            model.register_seed = value;
+            model.seed_next     = value;
+            model.seed_pending  = 1;
+
+            when = $sformatf("SEED write ending %0.2f cycles after a clk_core edge, clk_core at 1/%0d rate",
+                             best_phase, slowdown);
+            if (ahb_results[0].error)
+                fail($sformatf("%s got ERROR", when));
+            for (int k = 1; k < ahb_results.size(); k++)
+                if (ahb_results[k].error || !ahb_results[k].data[1])
+                    fail($sformatf("STATUS read %0d behind a %s: %s %h, SEED_PENDING clear", k, when,
+                                   ahb_results[k].error ? "ERROR" : "OKAY", ahb_results[k].data));
+
+            // Back to the rated rate
+            @(posedge clk_core);
+            core_slowdown = 1;
+        endtask
+
         // hresetn alone, then a SEED write or a ROLLOVER. The core keeps its
         // two-page segments until SEGMENT_PAGES itself is written.
         task ahb_reset_then_write(input bit command);
@@ -2754,6 +2833,7 @@ module joliet_cix_tb;
             logic [31:0] status;
             int          write_errors;
             logic [11:0] unmapped [6];
+            int          slowdowns [2];
 
             note("ahb: reset values");
             expect_register(REG_ID, ID_VALUE);
@@ -2890,6 +2970,15 @@ module joliet_cix_tb;
             expect_register(REG_SEED, '0);
             expect_register(REG_SEGMENT_PAGES, 32'h0000_FFFF);
             check_counters();
+
+            // At the rated periods the core takes a write within one hclk
+            // cycle, which hides an acknowledge that returns too early. At a
+            // quarter of its rate the core takes several hclk cycles.
+            note("ahb: SEED_PENDING from the end of a SEED write");
+            slowdowns = '{1, 4};
+            foreach (slowdowns[k])
+                for (int step = 0; step < 4; step++)
+                    seed_pending_from_write(slowdowns[k], real'(step) / 4.0, 32'h2468_0000 + 32'(4 * k + step));
 
             note("ahb: counter read across a core reset");
             for (int offset = 0; offset < 20; offset++) begin
