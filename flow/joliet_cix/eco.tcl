@@ -16,10 +16,18 @@ hold_clock_nets
 
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $max_utilization
 
+# Pin swaps are left out: in R022 the setup repair tried to swap the inputs
+# of the core OCC's output gate, whose clock input net is held
+# (ODB-0372 on u_occ_core.u_clock_out/A1).
+# The routed result of this round has read 3 to 5 ps below its own estimate
+# (R021 +6.7 to +3.6 ps, R022 +0.3 to -4.9 ps), so setup is repaired to a
+# margin of 10 ps here.
+set eco_setup_margin 10.0
 repair_timing -setup -hold \
-    -setup_margin $setup_margin \
+    -setup_margin $eco_setup_margin \
     -hold_margin $hold_margin \
-    -max_utilization $max_utilization
+    -max_utilization $max_utilization \
+    -skip_pin_swap
 
 release_clock_nets
 

@@ -32,6 +32,10 @@ delete t:\$print
 # Coarse synthesis
 # ------------------------------------------------------------------------------
 
+# Memories become one register per word before synthesis can widen them,
+# so that every register keeps its RTL name
+yosys proc
+memory -nowiden
 synth -top $design_name -flatten -run :fine
 opt -purge
 
