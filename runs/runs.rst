@@ -37,6 +37,9 @@ R017   fae1717  sign-off        +9.2    0      +8.9   0         0    3,563      
 R018   a386103  sign-off        +15.8   0      +2.9   0         0    3,937      35,131.4 (6,076.5)  r019_eco_clock_nets.rst
 R019   45daa80  sign-off        +13.8   0      +7.2   0         0    3,947      35,131.4 (6,077.1)  r019_eco_clock_nets.rst
 R020   45daa80  sign-off        +13.8   0      +7.2   0         0    3,947      35,131.4 (6,077.1)  r020_release_1_2.rst
+R021   a195f72  sign-off        +3.6    0      +9.9   0         0    3,856      35,131.4 (6,303.9)  r021_rtl_repairs.rst
+R022   a195f72  views           -4.9    -17    +7.8   0         0    --         35,131.4 (--)       r021_rtl_repairs.rst
+R023   e896b05  sign-off        -2.3    -3     +8.1   0         0    3,869      35,131.4 (6,285.0)  r021_rtl_repairs.rst
 =====  =======  ==============  ======  =====  =====  ========  ===  =========  ==================  =========================
 
 R012 ran commit 82141a7 with one change to ``flow/lib/test_hold.tcl`` that
@@ -61,7 +64,12 @@ which holds the clock nets in that round; its row gives the commit of its
 views. R020 is release 1.2: ``make
 signoff SIGNOFF_FLAGS=--release`` from a fresh clone of 45daa80 with an empty
 build folder, which rebuilt R019's netlist, DEF and views byte for byte and
-ended in SIGNOFF PASS.
+ended in SIGNOFF PASS. R021 lays out the RTL repairs of a195f72 from an empty
+build folder; its sign-off failed only on the rtl check. R022 ran a195f72
+with the synthesis change and the first ECO change of e896b05 (one register
+per memory word, no pin swaps in the ECO round's repair); its figures are
+the flow's own, since its sign-off ran the rtl check alone. R023 is R022's
+build through extraction with the ECO round and later stages of e896b05.
 
 RTL Freeze
 ----------
@@ -72,4 +80,7 @@ utilization of 56% and the 1.6:1 aspect give a core of 237.006 x 148.230 um
 and a die of **239.166 x 150.390 um, 35,968.2 um2** (die_area_um2 in the
 sign-off figures of R006). ``scripts/check_floorplan.tcl`` holds the die to
 that outline. Later RTL changes need a reason from a report, a review or a
-failing test.
+failing test. The RTL changed once since, at commit a195f72, for three
+defects shown at the ports (R021). From that commit the flow takes the
+frozen core from ``flow/joliet_cix/setup.tcl``, since the larger netlist
+would otherwise have grown the die to 240.462 x 151.200 um.

@@ -8,25 +8,22 @@ pages and evicted flow heads to the storage DMA on a 256-bit AXI4-Stream. It is
 built flat in ASAP7 for clk_core at 1.12 ns (SS, 0.63 V, 100 C) with 12 SRAM
 macros, full scan and two on-chip clock controllers.
 
-<img src="runs/r019_routed.png" width="480" alt="Routed Joliet-CIX, run R019">
+<img src="runs/r023_routed.png" width="480" alt="Routed Joliet-CIX, run R023">
 
-Release 1.2 is the current block: run R020, one `make signoff
-SIGNOFF_FLAGS=--release` from a fresh clone of commit 45daa80 with an empty
-build folder, ended in **SIGNOFF PASS** (30 passed, lock included, with the
-release bars and `signoff/pending` empty), and every own script passed
-(`runs/r020_release_1_2.rst`, which also gives the SHA-256 of each hand-off
-view).
-
-Run R019 made the database of release 1.2: the flow of commit a386103
-through extraction (run R018, built from an empty build folder at 14
-threads), then the ECO round and the later stages with the flow of commit
-d3e80e6, which holds the clock nets through the ECO round's repairs. Against
-R017 it carries 48 groups of spare cells for metal-only fixes, the two
-descriptor FIFO macros as a facing pair, reset synchronizers with both
-stages side by side, and no data cell in the clock tree
-(`runs/r017_spare_cells.rst`, `runs/r019_eco_clock_nets.rst`). Its views are
-committed at 45daa80. R020 rebuilt R019's netlist, DEF and views byte for
-byte, and the figures below are those of R020.
+The current block is run R023, the flow of commit e896b05. It carries three
+repairs to the RTL of release 1.2 (commit a195f72), each shown at the ports
+and each with a bench test that fails on release 1.2: a SEED write that
+reached the core in the cycle of the segment end's seed load was lost, a
+SEED write or ROLLOVER after hresetn alone replaced the core's SEGMENT_PAGES
+with 0xFFFF, and the seed-change flush stopped FIFO reads far longer than
+interface section 7.8 allows (`runs/r021_rtl_repairs.rst`). R023 is **not
+signed off**: its sign-off missed setup at SS by 2.3 ps on two endpoints of
+the flush's second-record path (`signoff/pending`), and its rtl check
+failed only on the pending rows left from R021, which are now replaced.
+Every own script passed, and the views in `views/` are R023's. R021, the
+same RTL with the synthesis of a195f72, met timing but failed the rtl check,
+since synthesis had packed the insert window's registers into wider words
+under the RTL's names. Release 1.2 (R020) stays the last signed-off block.
 
 Releases are named by number, run and commit.
 
@@ -38,11 +35,12 @@ Releases are named by number, run and commit.
 
 ## RTL freeze
 
-The RTL is frozen at commit 2b00136 (INSERT_WINDOW 12, 33,085 synthesized
-cells). At that netlist the 56% starting utilization and the 1.6:1 aspect
-give a die of **239.166 x 150.390 um (35,968.2 um2)**, with a core of
-237.006 x 148.230 um. `scripts/check_floorplan.tcl` holds the die to that
-outline.
+The outline was fixed at RTL freeze, commit 2b00136 (INSERT_WINDOW 12, 33,085
+synthesized cells), where the 56% starting utilization and the 1.6:1 aspect
+gave a die of **239.166 x 150.390 um (35,968.2 um2)** with a core of
+237.006 x 148.230 um. Since the repairs of commit a195f72 (34,839 synthesized
+cells at e896b05) the flow takes that core from `flow/joliet_cix/setup.tcl` instead of
+deriving it, and `scripts/check_floorplan.tcl` holds the die to the outline.
 
 ## Targets and results
 
@@ -52,26 +50,27 @@ from the own scripts that `make signoff` ran after it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| clk_core setup at SS, routed, sign-off | 1.12 ns | +13.8 ps in func and capture (+208.5 at TT, +298.1 at FF) | R020, 45daa80 |
-| Hold at SS, TT, FF, sign-off | 0 ps | func +26.8, +16.6, +7.2 ps; shift +26.8, +18.5, +7.2; capture +26.8, +16.9, +7.2 | R020, 45daa80 |
-| Removal and output hold in shift | 0 ps | removal +37.8 ps, output hold +10.8 ps, both at FF | R020, 45daa80 |
-| Bucket loop (C stage) at SS, routed | 1.12 ns | +80.4 ps slack (`scripts/c_loop_report.tcl`) | R020, 45daa80 |
-| scan_en to every SE pin at SS | 1.0 ns | 679.7 ps (`scripts/scan_enable_report.tcl`) | R020, 45daa80 |
-| OCC output gates in func, capture and shift | 0 ps with the clock uncertainty | least +11.9 ps, tclk-side hold at FF in shift (`scripts/occ_gating_report.tcl`) | R020, 45daa80 |
-| Core cycles per descriptor, random flows | at most 1.5 | 1.206 (bench `+test=workload`) | R020, 45daa80 |
-| FIFO read to response FIFO | at most 8 core cycles | 6 (RTL assertion on in every run) | R020, 45daa80 |
-| Placed cells | about 50,000 | 40,544: 34,506 logic, 3,947 hold, 598 port, 821 clock tree, 672 spare, and 5,666 taps | R020, 45daa80 |
-| Spare cells | about 2% of the logic | 672 in 48 groups of 14, all untouched (`scripts/spare_cell_report.tcl`) | R020, 45daa80 |
-| Starting utilization, aspect | 56%, 1.6:1 | 55.95% after scan swap, 1.599 | R020, 45daa80 |
-| Skew, insertion (own script) | 80 ps, 350 ps | clk_core 62.4 ps and 315.5 ps at SS, clk_line 24.8 and 188.7, hclk 2.8 and 115.5 | R020, 45daa80 |
-| Clock slew at TT | 60 ps | 55.9 ps at most | R020, 45daa80 |
-| Data slew at SS | 320 ps | 261.8 ps at most | R020, 45daa80 |
-| Chains | at most 700 flops, one domain each | 16 chains, 105 to 524 flops, all flushed on the final netlist | R020, 45daa80 |
-| SLVT share | at most 32% of cells | 2.4% | R020, 45daa80 |
-| Static IR drop, sign-off | 3% per rail | VDD 2.57%, VSS 2.43%, at 80.2 mW, both at the low FIFO macro | R020, 45daa80 |
-| Static IR drop, flow analysis | 3% per rail | VDD 1.49%, VSS 1.52% | R020, 45daa80 |
-| Routing, DRC, LVS | clean | 0 router violations; DRC passes on the 77 of 384 windows that the command sampled; LVS (traced connectivity, no ASAP7 deck) passes | R020, 45daa80 |
-| Mutants caught, coverage | 26 of 30, 14 of 20; 90% lines and branches | by the design's bench alone, which binds at a release: 27 of 30, 19 of 20; 99.5% lines, 98.7% branches (30 of 30 and 100% with the OCC, scan and reset benches) | R020, 45daa80 |
+| clk_core setup at SS, routed, sign-off | 1.12 ns | **-2.3 ps** in func and capture on 2 endpoints (+219.0 at TT, +318.7 at FF) | R023, e896b05 |
+| Hold at SS, TT, FF, sign-off | 0 ps | +37.7, +22.0, +8.1 ps in each of func, shift and capture | R023, e896b05 |
+| Removal and output hold in shift | 0 ps | removal +41.0 ps, output hold +9.7 ps, both at FF | R023, e896b05 |
+| Bucket loop (C stage) at SS, routed | 1.12 ns | +9.8 ps slack (`scripts/c_loop_report.tcl`) | R023, e896b05 |
+| scan_en to every SE pin at SS | 1.0 ns | 669.3 ps (`scripts/scan_enable_report.tcl`) | R023, e896b05 |
+| OCC output gates in func, capture and shift | 0 ps with the clock uncertainty | least +9.2 ps, tclk-side hold at FF in shift (`scripts/occ_gating_report.tcl`) | R023, e896b05 |
+| Core cycles per descriptor, random flows | at most 1.5 | 1.206 (bench `+test=workload`) | R023, e896b05 |
+| FIFO read to response FIFO | at most 8 core cycles | 6 (RTL assertion on in every run) | R023, e896b05 |
+| FIFO read stop at a seed-change segment end | interface 7.8 | full table 1,296 cycles against 1,382, page-count end 337 against 645, near-empty 287 against 360 (bench `+test=seed`, at the ports) | RTL of a195f72 |
+| Placed cells | about 50,000 | 42,135: 36,105 logic, 3,869 hold, 598 port, 835 clock tree, 728 spare, and 5,666 taps | R023, e896b05 |
+| Spare cells | about 2% of the logic | 728 in 52 groups of 14, all untouched (`scripts/spare_cell_report.tcl`) | R023, e896b05 |
+| Starting utilization, aspect | 56%, 1.6:1 | 56.55% after scan swap, 1.599 | R023, e896b05 |
+| Skew, insertion (own script) | 80 ps, 350 ps | clk_core 61.2 ps and 324.1 ps at SS, clk_line 18.1 and 188.7, hclk 2.1 and 121.1 | R023, e896b05 |
+| Clock slew | 60 ps | 46.3 ps at most | R023, e896b05 |
+| Data slew at SS | 320 ps | 276.2 ps at most | R023, e896b05 |
+| Chains | at most 700 flops, one domain each | 16 chains, 106 to 537 flops, all flushed on the final netlist | R023, e896b05 |
+| SLVT share | at most 32% of cells | 2.3% | R023, e896b05 |
+| Static IR drop, sign-off | 3% per rail | VDD 2.57%, VSS 2.43%, at 80.9 mW, both at the low FIFO macro | R023, e896b05 |
+| Static IR drop, flow analysis | 3% per rail | VDD 1.49%, VSS 1.57% | R023, e896b05 |
+| Routing, DRC, LVS | clean | 0 router violations; DRC passes on the 77 of 384 windows that the command sampled; LVS (traced connectivity, no ASAP7 deck) passes | R023, e896b05 |
+| Mutants caught, coverage | 26 of 30, 14 of 20; 90% lines and branches | by the design's bench alone, which binds at a release: 27 of 30, 18 of 20; 99.5% lines, 98.7% branches (30 of 30 and 100% with the OCC, scan and reset benches) | R023, e896b05 |
 
 Timing through the RAMs rests on their typical-only views, derated 10%, so
 those figures are estimates. Three mutants of the test-mode logic survive
@@ -79,15 +78,35 @@ the design's bench alone (10 in the reset synchronizer's test bypass, 16 in
 the line OCC's shift detection, 18 at the hclk mux select), since that bench
 runs in func only; the OCC, scan and reset benches of the full run catch
 them, and the uncovered lines are those of the OCC's shift detection
-(`rtl/cix_occ.v` lines 71 to 74). The one mutant that no bench catches (106) holds bit 0 of
-`push_source` in the egress packer at 0 while no beat is pushed, which
-changes only `m_axis_tdata` while `m_axis_tvalid` is low, a value that the
-interface leaves undefined. Its twin on `push_dest` (mutant 91) survived
-until R010, and the bench now checks that `m_axis_tdest` and `m_axis_tlast`
-hold while the port is idle (interface section 4.1).
+(`rtl/cix_occ.v` lines 71 to 74). Two control mutants survive every bench
+(R023). Mutant 107 holds bit 0 of `push_source` in the egress packer at 0
+while no beat is pushed, which changes only `m_axis_tdata` while
+`m_axis_tvalid` is low, a value that the interface leaves undefined. Mutant
+90 holds the bank enables at 1, which adds reads that no output uses. The
+sign-off command's analysis of such mutants did not conclude on this design,
+so both stand as survivors.
 
 ## Known weaknesses
 
+- Interface section 7.8 budgets a seed-change flush one cycle a set and one
+  a beat of two records. The flush takes one read a set, one more read for
+  every two heads past the first two, and one write for a set that held a
+  head, which is half a cycle more than the budget for every set with an odd
+  number of heads. The fixed parts of the bound leave about 60 cycles for
+  it, so a table in which most of the 256 sets hold one head each stops FIFO
+  reads for about 540 cycles against a bound of about 470. The bench measures
+  a full, a near-empty and a page-count table, which meet the bound
+  (`runs/r021_rtl_repairs.rst`), and not that pattern. Clearing a set
+  without a write cycle would need state for each of the 1,024 buckets
+  outside the banks, about 1.7 points of starting utilization that the
+  frozen outline does not leave.
+- The page model in `model/page_ownership.m` sends one flush record a step,
+  where the design sends two a cycle; with pairs the cut-down model
+  deadlocked at 4 slots and ran past its time limit at 5 (specification
+  section 9.3).
+- The bench's test of the core's configuration acknowledge runs clk_core at a
+  quarter of its rated frequency, since at the rated periods an early
+  acknowledge shows at no port.
 - The ECO round's far-load step now puts its buffer halfway between the
   net's driver and the slow pins, since R017's buffer at the slow pin's own
   place saw the same wire (329.3 ps against 320 ps at SS). In R018 and R019
@@ -160,7 +179,7 @@ hold while the port is idle (interface section 4.1).
   global route than with the pair back to back (R017): the line-side write
   nets now cross the low macro, and most of the length is read data fanning
   out to units up to 142 um away.
-- The 48 spare flops are out of the chains and their clocks are tied low, so
+- The 52 spare flops are out of the chains and their clocks are tied low, so
   OpenSTA lists each as an unclocked register pin, and their faults are
   untestable until an ECO takes one. The pin registers in the macro channels
   are about 90 um from the nearest spare group, out of reach of a
