@@ -16,6 +16,8 @@ ROUTED_DB    := $(ROUTE_DIR)/5_3_detail_route.odb
 EXTRACT_DIR  := $(FLOW_BUILD)/6_extract
 EXTRACT_DB   := $(EXTRACT_DIR)/$(FLOW_DESIGN).odb
 ECO_DB       := $(ECO_DIR)/7_1_eco.odb
+ECO_EXTRACT_DB := $(ECO_DIR)/7_2_extract.odb
+ECO2_DB      := $(ECO_DIR)/7_3_eco.odb
 FINAL_DB     := $(FINAL_DIR)/$(FLOW_DESIGN).odb
 FINAL_GDS    := $(FINAL_DIR)/$(FLOW_DESIGN).gds
 
@@ -32,7 +34,7 @@ POST_PLACE_INPUTS := $(TIMING_INPUTS) $(FLOW_LIB)/post_place.tcl flow/$(FLOW_DES
 cts:    $(CTS_DB)
 route:  $(ROUTED_DB)
 fill:   $(FILL_DB)
-eco:    $(ECO_DB)
+eco:    $(ECO2_DB)
 final:  $(FINAL_DB)
 gds:    $(FINAL_GDS)
 views:  $(VIEWS)
@@ -60,18 +62,38 @@ $(ROUTED_DB): $(call stamps,$(FILL_DB) $(COMMON_INPUTS) $(FLOW_LIB)/detail_route
 # Extraction, ECO round and final database
 # ------------------------------------------------------------------------------
 
-# The routed block is extracted, then one scripted ECO round repairs what
-# the extracted parasitics show, and the final database is extracted again
+# The routed block is extracted, then the scripted ECO round repairs what
+# the extracted parasitics show. The round runs twice, each time on a new
+# extraction, and the final database is extracted again.
+#
+# One round does not close on its own estimate. The repair reads the
+# extracted parasitics, and a net whose driver or loads it changes loses
+# them: the resizer has no estimate to put in their place (EST-0027) and
+# times that net without its wire. On R023's final database one resize
+# (_31796_, AND2x2 to AND2x4) moved its path from -2.3 to +25.9 ps and the
+# block's worst slack from -2.3 to +6.2 ps. The nets routed again beside the
+# changed cells move untouched paths as well: in R023 the flush endpoint
+# evict_second_data[31]_reg/D read +3.8 ps before the round, which changed
+# no cell on its path, and -2.3 ps after it. The second round starts from
+# the extracted result of the first, where those errors are measured.
+ECO_INPUTS := $(POST_PLACE_INPUTS) constraints/$(FLOW_DESIGN)_shift.sdc \
+              $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/eco_nets.tcl $(FLOW_LIB)/eco_shift.tcl \
+              $(FLOW_LIB)/eco_clock_slew.tcl $(FLOW_LIB)/eco_route.tcl flow/$(FLOW_DESIGN)/eco.tcl
+
 $(EXTRACT_DB): $(call stamps,$(ROUTED_DB) $(POST_PLACE_INPUTS) $(FLOW_LIB)/finish.tcl)
 	$(call run_stage,finish,$(ROUTED_DB),$@)
 
-$(ECO_DB): $(call stamps,$(EXTRACT_DB) $(POST_PLACE_INPUTS) constraints/$(FLOW_DESIGN)_shift.sdc \
-                   $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/eco_nets.tcl $(FLOW_LIB)/eco_shift.tcl \
-                   $(FLOW_LIB)/eco_clock_slew.tcl $(FLOW_LIB)/eco_route.tcl flow/$(FLOW_DESIGN)/eco.tcl)
+$(ECO_DB): $(call stamps,$(EXTRACT_DB) $(ECO_INPUTS))
 	$(call run_stage,eco,$(EXTRACT_DB),$@)
 
-$(FINAL_DB): $(call stamps,$(ECO_DB) $(POST_PLACE_INPUTS) $(FLOW_LIB)/finish.tcl)
+$(ECO_EXTRACT_DB): $(call stamps,$(ECO_DB) $(POST_PLACE_INPUTS) $(FLOW_LIB)/finish.tcl)
 	$(call run_stage,finish,$(ECO_DB),$@)
+
+$(ECO2_DB): $(call stamps,$(ECO_EXTRACT_DB) $(ECO_INPUTS))
+	$(call run_stage,eco,$(ECO_EXTRACT_DB),$@)
+
+$(FINAL_DB): $(call stamps,$(ECO2_DB) $(POST_PLACE_INPUTS) $(FLOW_LIB)/finish.tcl)
+	$(call run_stage,finish,$(ECO2_DB),$@)
 
 # Netlist and parasitics come with the final database
 $(FINAL_DIR)/$(FLOW_DESIGN).v $(FINAL_DIR)/$(FLOW_DESIGN).spef: $(FINAL_DB)
