@@ -172,7 +172,8 @@ The rtl check itself passed. Its two failing items are the rows of
 ``signoff/pending`` left from R021, under which nothing fails any more. The slack rows now stand
 there instead. Sizing up the driver of that register's D pin on the routed
 database, as a scripted ECO stage, is the next step; it was not started in
-this run.
+this run. R024 mended the miss by a second ECO round instead
+(``runs/r024_second_eco_round.rst``).
 
 Figures
 -------

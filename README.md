@@ -8,22 +8,21 @@ pages and evicted flow heads to the storage DMA on a 256-bit AXI4-Stream. It is
 built flat in ASAP7 for clk_core at 1.12 ns (SS, 0.63 V, 100 C) with 12 SRAM
 macros, full scan and two on-chip clock controllers.
 
-<img src="runs/r023_routed.png" width="480" alt="Routed Joliet-CIX, run R023">
+<img src="runs/r024_routed.png" width="480" alt="Routed Joliet-CIX, run R024">
 
-The current block is run R023, the flow of commit e896b05. It carries three
-repairs to the RTL of release 1.2 (commit a195f72), each shown at the ports
-and each with a bench test that fails on release 1.2: a SEED write that
-reached the core in the cycle of the segment end's seed load was lost, a
-SEED write or ROLLOVER after hresetn alone replaced the core's SEGMENT_PAGES
-with 0xFFFF, and the seed-change flush stopped FIFO reads far longer than
-interface section 7.8 allows (`runs/r021_rtl_repairs.rst`). R023 is **not
-signed off**: its sign-off missed setup at SS by 2.3 ps on two endpoints of
-the flush's second-record path (`signoff/pending`), and its rtl check
-failed only on the pending rows left from R021, which are now replaced.
-Every own script passed, and the views in `views/` are R023's. R021, the
-same RTL with the synthesis of a195f72, met timing but failed the rtl check,
-since synthesis had packed the insert window's registers into wider words
-under the RTL's names. Release 1.2 (R020) stays the last signed-off block.
+The current block is run R024, the flow of commit b4dba1d, and it is signed
+off: its sign-off ended in SIGNOFF PASS in func, shift and capture at SS, TT
+and FF (`runs/r024_second_eco_round.rst`), every own script passed, and the
+views in `views/` are R024's. It carries three repairs to the RTL of release
+1.2 (commit a195f72), each shown at the ports and each with a bench test
+that fails on release 1.2: a SEED write that reached the core in the cycle
+of the segment end's seed load was lost, a SEED write or ROLLOVER after
+hresetn alone replaced the core's SEGMENT_PAGES with 0xFFFF, and the
+seed-change flush stopped FIFO reads far longer than interface section 7.8
+allows (`runs/r021_rtl_repairs.rst`). The flow runs its ECO round twice,
+the second time on the extraction of the first, since one round read 12.3 ps
+better on its own estimate than the routed block (R023). No release has been
+made of R024; release 1.2 (R020) is the last release.
 
 Releases are named by number, run and commit.
 
@@ -50,27 +49,27 @@ from the own scripts that `make signoff` ran after it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| clk_core setup at SS, routed, sign-off | 1.12 ns | **-2.3 ps** in func and capture on 2 endpoints (+219.0 at TT, +318.7 at FF) | R023, e896b05 |
-| Hold at SS, TT, FF, sign-off | 0 ps | +37.7, +22.0, +8.1 ps in each of func, shift and capture | R023, e896b05 |
-| Removal and output hold in shift | 0 ps | removal +41.0 ps, output hold +9.7 ps, both at FF | R023, e896b05 |
-| Bucket loop (C stage) at SS, routed | 1.12 ns | +9.8 ps slack (`scripts/c_loop_report.tcl`) | R023, e896b05 |
-| scan_en to every SE pin at SS | 1.0 ns | 669.3 ps (`scripts/scan_enable_report.tcl`) | R023, e896b05 |
-| OCC output gates in func, capture and shift | 0 ps with the clock uncertainty | least +9.2 ps, tclk-side hold at FF in shift (`scripts/occ_gating_report.tcl`) | R023, e896b05 |
-| Core cycles per descriptor, random flows | at most 1.5 | 1.206 (bench `+test=workload`) | R023, e896b05 |
-| FIFO read to response FIFO | at most 8 core cycles | 6 (RTL assertion on in every run) | R023, e896b05 |
+| clk_core setup at SS, routed, sign-off | 1.12 ns | +7.8 ps in func and capture (+228.5 at TT, +318.3 at FF) | R024, b4dba1d |
+| Hold at SS, TT, FF, sign-off | 0 ps | +25.0, +18.4, +10.0 ps in each of func, shift and capture | R024, b4dba1d |
+| Removal and output hold in shift | 0 ps | removal +41.2 ps, output hold +10.4 ps, both at FF | R024, b4dba1d |
+| Bucket loop (C stage) at SS, routed | 1.12 ns | +21.3 ps slack (`scripts/c_loop_report.tcl`) | R024, b4dba1d |
+| scan_en to every SE pin at SS | 1.0 ns | 669.2 ps (`scripts/scan_enable_report.tcl`) | R024, b4dba1d |
+| OCC output gates in func, capture and shift | 0 ps with the clock uncertainty | least +9.2 ps, tclk-side hold at FF in shift (`scripts/occ_gating_report.tcl`) | R024, b4dba1d |
+| Core cycles per descriptor, random flows | at most 1.5 | 1.206 (bench `+test=workload`) | R024, b4dba1d |
+| FIFO read to response FIFO | at most 8 core cycles | 6 (RTL assertion on in every run) | R024, b4dba1d |
 | FIFO read stop at a seed-change segment end | interface 7.8 | full table 1,296 cycles against 1,382, page-count end 337 against 645, near-empty 287 against 360 (bench `+test=seed`, at the ports) | RTL of a195f72 |
-| Placed cells | about 50,000 | 42,135: 36,105 logic, 3,869 hold, 598 port, 835 clock tree, 728 spare, and 5,666 taps | R023, e896b05 |
-| Spare cells | about 2% of the logic | 728 in 52 groups of 14, all untouched (`scripts/spare_cell_report.tcl`) | R023, e896b05 |
-| Starting utilization, aspect | 56%, 1.6:1 | 56.55% after scan swap, 1.599 | R023, e896b05 |
-| Skew, insertion (own script) | 80 ps, 350 ps | clk_core 61.2 ps and 324.1 ps at SS, clk_line 18.1 and 188.7, hclk 2.1 and 121.1 | R023, e896b05 |
-| Clock slew | 60 ps | 46.3 ps at most | R023, e896b05 |
-| Data slew at SS | 320 ps | 276.2 ps at most | R023, e896b05 |
-| Chains | at most 700 flops, one domain each | 16 chains, 106 to 537 flops, all flushed on the final netlist | R023, e896b05 |
-| SLVT share | at most 32% of cells | 2.3% | R023, e896b05 |
-| Static IR drop, sign-off | 3% per rail | VDD 2.57%, VSS 2.43%, at 80.9 mW, both at the low FIFO macro | R023, e896b05 |
-| Static IR drop, flow analysis | 3% per rail | VDD 1.49%, VSS 1.57% | R023, e896b05 |
-| Routing, DRC, LVS | clean | 0 router violations; DRC passes on the 77 of 384 windows that the command sampled; LVS (traced connectivity, no ASAP7 deck) passes | R023, e896b05 |
-| Mutants caught, coverage | 26 of 30, 14 of 20; 90% lines and branches | by the design's bench alone, which binds at a release: 27 of 30, 18 of 20; 99.5% lines, 98.7% branches (30 of 30 and 100% with the OCC, scan and reset benches) | R023, e896b05 |
+| Placed cells | about 50,000 | 42,175: 36,113 logic, 3,901 hold, 598 port, 835 clock tree, 728 spare, and 5,666 taps | R024, b4dba1d |
+| Spare cells | about 2% of the logic | 728 in 52 groups of 14, all untouched (`scripts/spare_cell_report.tcl`) | R024, b4dba1d |
+| Starting utilization, aspect | 56%, 1.6:1 | 56.55% after scan swap, 1.599 | R024, b4dba1d |
+| Skew, insertion (own script) | 80 ps, 350 ps | clk_core 61.0 ps and 323.7 ps at SS, clk_line 18.1 and 188.9, hclk 2.1 and 121.1 | R024, b4dba1d |
+| Clock slew | 60 ps | 46.3 ps at most | R024, b4dba1d |
+| Data slew at SS | 320 ps | 276.2 ps at most | R024, b4dba1d |
+| Chains | at most 700 flops, one domain each | 16 chains, 106 to 537 flops, all flushed on the final netlist | R024, b4dba1d |
+| SLVT share | at most 32% of cells | 2.3% | R024, b4dba1d |
+| Static IR drop, sign-off | 3% per rail | VDD 2.57%, VSS 2.43%, at 80.9 mW, both at the low FIFO macro | R024, b4dba1d |
+| Static IR drop, flow analysis | 3% per rail | VDD 1.49%, VSS 1.57% | R024, b4dba1d |
+| Routing, DRC, LVS | clean | 0 router violations; DRC passes on the 77 of 384 windows that the command sampled; LVS (traced connectivity, no ASAP7 deck) passes | R024, b4dba1d |
+| Mutants caught, coverage | 26 of 30, 14 of 20; 90% lines and branches | by the design's bench alone, which binds at a release: 27 of 30, 18 of 20; 99.5% lines, 98.7% branches (30 of 30 and 100% with the OCC, scan and reset benches) | R024, b4dba1d |
 
 Timing through the RAMs rests on their typical-only views, derated 10%, so
 those figures are estimates. Three mutants of the test-mode logic survive
@@ -79,7 +78,7 @@ the line OCC's shift detection, 18 at the hclk mux select), since that bench
 runs in func only; the OCC, scan and reset benches of the full run catch
 them, and the uncovered lines are those of the OCC's shift detection
 (`rtl/cix_occ.v` lines 71 to 74). Two control mutants survive every bench
-(R023). Mutant 107 holds bit 0 of `push_source` in the egress packer at 0
+(R024). Mutant 107 holds bit 0 of `push_source` in the egress packer at 0
 while no beat is pushed, which changes only `m_axis_tdata` while
 `m_axis_tvalid` is low, a value that the interface leaves undefined. Mutant
 90 holds the bank enables at 1, which adds reads that no output uses. The
@@ -107,6 +106,15 @@ so both stand as survivors.
 - The bench's test of the core's configuration acknowledge runs clk_core at a
   quarter of its rated frequency, since at the rated periods an early
   acknowledge shows at no port.
+- The ECO round's repair reads the extracted parasitics, and a net whose
+  driver or loads it changes is timed without its wire until the next
+  extraction (EST-0027); placement estimates under the extracted parasitics
+  stop the repair with EST-0104. Its setup estimate is therefore
+  optimistic: the routed block read 12.3 ps below it in R023's single round,
+  and 2.6 ps below it in R024's second round, which starts from the
+  extraction of the first and changes far fewer cells (12 resized, against
+  382 changed cells in the first). The second round is a fixed step, not a
+  loop until the routed slack meets the margin.
 - The ECO round's far-load step now puts its buffer halfway between the
   net's driver and the slow pins, since R017's buffer at the slow pin's own
   place saw the same wire (329.3 ps against 320 ps at SS). In R018 and R019
@@ -248,7 +256,8 @@ simulation. Every flow stage runs at 14 threads, the count pinned in
 
 `make signoff` builds the routed GDS and the hand-off views from a clean
 checkout (123 minutes of flow at 14 threads in R018 on one 15-core machine
-at 2.0 GHz, where R017 took about 170 minutes at 8), runs the full sign-off
+at 2.0 GHz, where R017 took about 170 minutes at 8; the second ECO round
+and its extraction, added after R023, took 24 minutes more in R024), runs the full sign-off
 command (about 16 minutes at `CORES=14`), and
 then the own scripts: floorplan check, clock skew and insertion at SS, TT and
 FF and the cells of the clock network (tree cells, clock gates and clock
@@ -265,7 +274,7 @@ and the read-back of the committed views outside the flow
 `make record` then writes the run's figures into `runs/signoff.csv`, which
 the command's record check compares with the next run. `make negatives`
 runs each own script once on a deliberately bad input and passes only if
-every one of them fails (15 of 15 cases on R019's databases with the scripts of 45daa80, and the clock case again with the clock cell check added after it). `make
+every one of them fails (15 of 15 cases on R024's databases). `make
 clock-routes` reports the routed length and layers of every clock tree net
 (`scripts/clock_route_report.py`), and `make fifo-nets` the length of the
 descriptor FIFO nets and the slack through the FIFO pins, at global route and
