@@ -14,24 +14,27 @@ bus, the clocks, the resets and the test controller meet it on the south
 edge. Its function, ports and registers are given in the Joliet-CIX
 Specification and the Joliet-CIX Interface.
 
-The hand-off views are those of release 1.2, run R020, committed at
-45daa80. R020 is one ``make signoff SIGNOFF_FLAGS=--release`` from a fresh
-clone of 45daa80 with an empty build folder, and it ended in SIGNOFF PASS
-with the release bars (30 passed, lock included). It rebuilt byte for byte
-the netlist, the DEF and the views of run R019, which made the database of
-the release from R018's stages up to extraction and an ECO round that holds
-the clock nets through its repairs. That round holds them because in R018
-the setup repair had put a data buffer (split) on the output net of a clock
-gate, which made six registers 21.7 ps late at FF.
+The hand-off views are those of run R024, committed at 5f0db2f. R024 is
+signed off. Its sign-off ended in SIGNOFF PASS in func, shift and capture at
+SS, TT and FF (29 passed, lock included), and every check script of the
+project passed. Its RTL carries three repairs to that of release 1.2 (commit
+a195f72). A SEED write that reaches the core in the cycle of a segment end's
+seed load is no longer lost, a SEED write or ROLLOVER after hresetn alone no
+longer replaces the core's SEGMENT_PAGES, and the seed-change flush reads the
+four banks of a set in one cycle and sends two records a cycle. The flow of
+R024 (commit b4dba1d) runs its ECO round twice, the second time on the
+extraction of the first, because a single round read 12.3 ps better on its
+own estimate than the routed block (R023). No release has been made of
+R024. The last release is 1.2, run R020 at commit 45daa80, which ended in
+SIGNOFF PASS with the release bars.
 
-The tables below were measured on R019, on its final database and SPEF and
-on the views that it built, and measured again by the same commands on
-R020's build, which gave the same figures; they are labelled R020. The
-power, the static drop and the checks of section 8 come from R020's sign-off
-run. Placement, routing and timing
-differ from run to run, so a figure below is an example of the block and not
-a limit. The outline, the pins, the budgets and the grid are the same in
-every run. Figures that rest on the typical-only SRAM views are estimates.
+The tables below were measured on R024, on its final database and SPEF and
+on the views that it built, and are labelled R024. The power, the static
+drop and the checks of section 8 come from R024's sign-off run. Placement,
+routing and timing differ from run to run, so a figure below is an example
+of the block and not a limit. The outline, the pins, the budgets and the grid
+are the same in every run. Figures that rest on the typical-only SRAM views
+are estimates.
 
 
 1 Outline and Placement
@@ -53,9 +56,9 @@ core margin               1.08 um                 on every side
 macros                    12                      10 fakeram_256x128,
                                                   2 fakeregfile_64x64
 macro halo                1.08 um                 inside the core
-utilization (R020)        59.1%                   cells, taps and macros,
-                                                  with 40,544 placed cells,
-                                                  672 of them spare
+utilization (R024)        59.7%                   cells, taps and macros,
+                                                  with 42,175 placed cells,
+                                                  728 of them spare
 ========================  ======================  ==========================
 
 The ten large macros stand in one band along the north edge as five facing
@@ -63,7 +66,7 @@ pairs, and the two FIFO macros form a sixth pair halfway up the logic band,
 near its west end. In each pair the west macro is mirrored (MY), so that the
 pin edges of the two macros face each other across a channel of 10.0 um.
 Every macro lies inside the core, so nothing of the block reaches beyond the
-die. The places of R020 are listed below in block coordinates, with the
+die. The places of R024 are listed below in block coordinates, with the
 origin at the south-west corner of the die.
 
 ===================================  =================  ======  ==================  ==================
@@ -90,18 +93,18 @@ the line side and the read registers of the core side stand, so no FIFO net
 passes the other macro. The low macro holds bits 63:0. Each channel, the
 FIFO channel included, carries a soft placement blockage.
 
-From R017 the logic band also holds 48 groups of spare cells, 672 cells in
-all, for a later fix in metal only. The groups stand on a grid of 16 by 3 at
-a pitch of about 14.4 by 18.9 um, in three rows near y = 13.5, 32 and 51 um.
-In R020 the three groups whose grid points fell on the FIFO pair stand
-beside it, two north of it near y = 50.5 um and one east of it at
-x = 41.1 um, and the two groups above those stand 3 um higher than the rest
-of their row. No group stands in the 3 um edge strips of the port buffers.
-Each group holds the 14 cells listed in the Joliet-CIX Specification,
-section 6.5, with every input tied low and every output open. The spare
-cells switch nothing and have no timing path, and the spare flops are in no
-scan chain. ``scripts/spare_cell_report.tcl`` found every group whole and
-untouched on the final database of R020.
+From R017 the logic band also holds groups of spare cells for a later fix in
+metal only. Their number follows from the cells placed at the spare stage,
+so it moves with the netlist. In R024 the band holds 52 groups, 728 cells in
+all, on a grid of 13 by 4 at a pitch of about 17.8 by 14.2 um, in four rows
+near y = 11, 25, 39 and 54 um. The four groups whose grid points fell on the
+FIFO pair stand beside it in their own columns, two south of it near
+y = 16.2 um and two north of it near y = 50.5 um. No group stands in the
+3 um edge strips of the port buffers. Each group holds the 14 cells listed in
+the Joliet-CIX Specification, section 6.5, with every input tied low and
+every output open. The spare cells switch nothing and have no timing path,
+and the spare flops are in no scan chain. ``scripts/spare_cell_report.tcl``
+found every group whole and untouched on the final database of R024.
 
 1.2 Layers
 ----------
@@ -109,11 +112,13 @@ untouched on the final database of R020.
 Signals use M1 to M7. The power grid uses M1 and M2 rails, M5, M6 and M7
 straps, and M8 and M9 for power only. Over the macros, M5 straps at 2.16 um
 cross the macros' own M4 supply strips. The abstract obstructs M1 to M9 and
-the implant layers over the whole block from y = 0 to y = 149.864 um in
-R020's abstract, so the chip routes nothing across the block below the Pad
+the implant layers over the whole block from y = 0 to y = 150.134 um in
+R024's abstract, so the chip routes nothing across the block below the Pad
 layer. V9 and the Pad layer are free above it. The top of the obstruction
 follows the highest routed shape, so its figure moves from one run to the
-next, by up to 0.2 um between R011, R016, R017, R018, R019 and R020.
+next. In the committed abstracts from R011 to R024 it lies between
+149.795 um (R017) and 150.134 um (R024), and it was 149.864 um in release
+1.2 (R020).
 
 1.3 Abutment
 ------------
@@ -121,7 +126,7 @@ next, by up to 0.2 um between R011, R016, R017, R018, R019 and R020.
 The pins sit on the west, east and south edges and reach at most 0.2 um into
 the block. On these three edges a neighbour must leave a channel wide enough
 for the chip wires to the pins (section 2.1). The north edge carries no pin,
-and the block holds no shape within 0.526 um of it (R020's abstract), so a
+and the block holds no shape within 0.256 um of it (R024's abstract), so a
 neighbour can abut there under its own spacing rules.
 
 
@@ -134,26 +139,26 @@ neighbour can abut there under its own spacing rules.
 The pins are grouped by interface below, with the worst setup and hold slack
 of each group in func. The budgets count from the mean clock arrival at the
 port registers, with zero minimum delay. A positive slack means that the
-budget is met. The slacks were measured on the final database of run R020
+budget is met. The slacks were measured on the final database of run R024
 with its SPEF and the func constraints, one corner a session, by
 ``scripts/port_slack_report.tcl``.
 
 ==============================  ===  ====  =====  =======  ========  =======  =============  =============
-Ports                           Dir  Bits  Edge   Layer    Clock     Budget   SS (R020) ps   FF (R020) ps
+Ports                           Dir  Bits  Edge   Layer    Clock     Budget   SS (R024) ps   FF (R024) ps
                                                                               setup / hold   setup / hold
 ==============================  ===  ====  =====  =======  ========  =======  =============  =============
-desc_valid, desc_data           in   129   west   M4       clk_line  560 ps   +491 / +47     +582 / +12
-desc_ready                      out  1     west   M4       clk_line  580 ps   +448 / +164    +560 / +80
-resp_ready                      in   1     west   M4       clk_line  560 ps   +81 / +132     +356 / +57
-resp_valid, resp_data           out  49    west   M4       clk_line  640 ps   +265 / +167    +454 / +78
-m_axis_tready                   in   1     east   M6       clk_core  450 ps   +37 / +137     +298 / +46
-m_axis outputs                  out  292   east   M4, M6   clk_core  450 ps   +259 / +131    +445 / +67
-AHB inputs                      in   53    south  M7       hclk      2.0 ns   +804 / +31     +952 / +10
-AHB outputs                     out  34    south  M7       hclk      2.0 ns   +1464 / +272   +1685 / +127
-test_mode, scan_en, test_occ    in   5     south  M5       tclk      4.0 ns   +5815 / +70    +5911 / +16
-scan_in                         in   16    south  M7       tclk      4.0 ns   +5765 / none   +5887 / none
-scan_out                        out  16    south  M7       tclk      4.0 ns   +5626 / +340   +5826 / +203
-rst_core_n, rst_line_n          in   2     south  M5, M7   none      1.12 ns  +920 / none    +1023 / none
+desc_valid, desc_data           in   129   west   M4       clk_line  560 ps   +470 / +59     +570 / +18
+desc_ready                      out  1     west   M4       clk_line  580 ps   +397 / +216    +537 / +99
+resp_ready                      in   1     west   M4       clk_line  560 ps   +131 / +151    +388 / +67
+resp_valid, resp_data           out  49    west   M4       clk_line  640 ps   +235 / +199    +439 / +92
+m_axis_tready                   in   1     east   M6       clk_core  450 ps   +74 / +100     +318 / +31
+m_axis outputs                  out  292   east   M4, M6   clk_core  450 ps   +295 / +132    +463 / +71
+AHB inputs                      in   53    south  M7       hclk      2.0 ns   +795 / +42     +946 / +16
+AHB outputs                     out  34    south  M7       hclk      2.0 ns   +1492 / +282   +1697 / +134
+test_mode, scan_en, test_occ    in   5     south  M5       tclk      4.0 ns   +5794 / +71    +5903 / +16
+scan_in                         in   16    south  M7       tclk      4.0 ns   +5767 / none   +5889 / none
+scan_out                        out  16    south  M7       tclk      4.0 ns   +5623 / +361   +5826 / +207
+rst_core_n, rst_line_n          in   2     south  M5, M7   none      1.12 ns  +894 / none    +1010 / none
 clk_core, clk_line, hclk, tclk  in   4     south  M5       own       none     none           none
 ==============================  ===  ====  =====  =======  ========  =======  =============  =============
 
@@ -209,31 +214,31 @@ should deliver clk_line to the front end and to the block pin with the same
 latency, and clk_core to the DMA and to the block pin likewise. The limits
 are 350 ps of insertion delay and 80 ps of skew in each domain.
 
-The table below gives the earliest and latest arrival of run R020 without OCV
+The table below gives the earliest and latest arrival of run R024 without OCV
 derates, from the project's clock report (``scripts/clock_report.tcl``) on the
 final database and its SPEF.
 
 =========  ======  ===================  ===================  ===================  =====================
-Clock      Sinks   SS (R020) ps         TT (R020) ps         FF (R020) ps         Skew SS / TT / FF
+Clock      Sinks   SS (R024) ps         TT (R024) ps         FF (R024) ps         Skew SS / TT / FF
 =========  ======  ===================  ===================  ===================  =====================
-clk_core   7,361   253.0 to 315.5       203.8 to 261.8       177.5 to 234.2       62.4 / 58.0 / 56.7
-clk_line   241     164.0 to 188.7       130.5 to 155.0       112.9 to 137.5       24.8 / 24.5 / 24.5
-hclk       107     112.7 to 115.5       83.0 to 85.6         67.2 to 69.8         2.8 / 2.6 / 2.6
+clk_core   7,542   262.7 to 323.7       214.0 to 271.5       185.2 to 245.3       61.0 / 57.5 / 60.1
+clk_line   241     170.8 to 188.9       136.9 to 155.1       119.1 to 137.4       18.1 / 18.2 / 18.2
+hclk       108     119.1 to 121.1       88.4 to 90.4         71.9 to 74.0         2.1 / 2.0 / 2.0
 =========  ======  ===================  ===================  ===================  =====================
 
 Every domain meets both limits at every corner. The skews are computed
-before rounding. The latest clk_core sinks are the first-key register of the
-first interior level (u_index_builder.level1_first_key), which stands in the
-channel between the two interior level macros near x = 197 um, and eviction
-queue registers of the egress packer near (215, 60) um, at the east end of
-the logic band. The earliest are two leaf word registers of the bucket
-engine south of the FIFO pair, near (29, 17) um, and the claim pointer and
-read pointer synchronizer of the response FIFO, near (57, 31) um.
+before rounding. The latest clk_core sinks are twelve first-key registers of
+the leaf level (u_index_builder.leaf_first_key), which stand in the channel
+between the two macros of the second leaf page (u_leaf_b0 and u_leaf_b1)
+near (159, 135) um. The earliest is another register of that group, in the
+same channel near (159, 113) um, followed by the read pointer and the read
+pointer synchronizer of the response FIFO near (56 to 65, 27) um.
 
-Every hclk sink arrives within 2.8 ps of the others at SS. The fix to the
+Every hclk sink arrives within 2.1 ps of the others at SS. The fix to the
 pin-register rule of global placement (commit 8419caf) places the stages of
-each reset synchronizer side by side near (77, 10) um, beside the AHB
-block, and the ten stages of u_reset_line_core run from x = 65 to 75 um.
+each reset synchronizer side by side, between x = 76 and 90 um near
+y = 10 um in R024, beside the AHB block, and the ten stages of
+u_reset_line_core run from x = 66 to 76 um.
 In R017 the first stage of the AHB domain's core reset synchronizer
 (u_reset_core_ahb) stood in the channel between the two interior level
 macros, and it arrived 32 ps after every other hclk sink, which gave most
@@ -277,8 +282,9 @@ all three   each count above       20.48 ns  desc_ready, resp_valid and m_axis_t
 A handshake output (desc_ready, resp_valid, m_axis_tvalid) is low from the
 second rising edge of its own clock after its reset input falls, at the
 latest. After a core reset desc_ready rises only once the flow table has been
-cleared, 256 clk_core cycles after the release. The release order of the
-three resets is free.
+cleared, which takes 256 clk_core cycles. With the reset synchronizers it
+rises at most 260 clk_core and 4 clk_line cycles after the release, as the
+Joliet-CIX Interface states. The release order of the three resets is free.
 
 4.2 Power-Up
 ------------
@@ -323,26 +329,26 @@ VSS    M9     11      1.6 um  21.6 um  x = 2.28 to 219.88 um,
 5.2 Power
 ---------
 
-The power below was computed by the sign-off run of R020 on the sustained
+The power below was computed by the sign-off run of R024 on the sustained
 workload of the testbench (func, TT, with the extracted parasitics). The
 macro figures are estimates, because the kit views of both macros carry
 typical timing and power only. The parts are summed from the command's
 per-instance power table.
 
 ==================================================  ============
-Part                                                Power (R020)
+Part                                                Power (R024)
 ==================================================  ============
-standard cells, clock tree included                 12.7 mW
-clock tree alone                                    4.4 mW
-macros by their kit Liberty views                   35.5 mW
+standard cells, clock tree included                 13.5 mW
+clock tree alone                                    4.7 mW
+macros by their kit Liberty views                   35.4 mW
 macro allowance, 10 x 3 mW and 2 x 1 mW             32.0 mW
-total                                               80.2 mW
+total                                               80.9 mW
 ==================================================  ============
 
 The macro power is counted as the sum of the kit views' own figures and the
-specification's allowance, 67.5 mW in all. The flow's own analysis, at
+specification's allowance, 67.4 mW in all. The flow's own analysis, at
 its default activity and with the allowance in place of the kit views'
-macro power, gives 37.4 mW, of which 32.0 mW is the allowance.
+macro power, gives 38.4 mW, of which 32.0 mW is the allowance.
 
 5.3 Static IR Drop
 ------------------
@@ -353,11 +359,11 @@ pins adds to it, so the chip budget must cover the sum. The limit is 3% of the
 supply on each rail.
 
 =====  ==========================  ==========================
-Rail   Sign-off, 80.2 mW (R020)    Flow analysis, 37.4 mW
-                                   (R020)
+Rail   Sign-off, 80.9 mW (R024)    Flow analysis, 38.4 mW
+                                   (R024)
 =====  ==========================  ==========================
 VDD    2.57% (18.0 mV)             1.49% (9.4 mV)
-VSS    2.43% (17.0 mV)             1.52% (9.6 mV)
+VSS    2.43% (17.0 mV)             1.57% (9.9 mV)
 =====  ==========================  ==========================
 
 Both rails meet the limit. Their worst sign-off point lies on the
@@ -407,7 +413,7 @@ latency inside the block. write_timing_model gives the two supply pins as
 signal inputs, and the script turns them into pg_pin groups on the corner's
 voltage.
 
-The models of R020 hold the arcs below, the same at every corner.
+The models of R024 hold the arcs below, the same at every corner.
 
 ===============================  ================================================
 Ports                            Arcs
@@ -425,9 +431,9 @@ scan_en, test_mode               none
 tclk, htrans[0]                  none
 ===============================  ================================================
 
-The maximum clock tree path at SS is 306.1 ps for clk_core, 179.4 ps for
-clk_line and 106.1 ps for hclk, and the minimum 32.8, 44.4 and 96.6 ps
-(R020, rising edge). A chip tree is balanced to the insertion delays of
+The maximum clock tree path at SS is 314.3 ps for clk_core, 179.7 ps for
+clk_line and 111.7 ps for hclk, and the minimum 32.5, 51.1 and 103.0 ps
+(R024, rising edge). A chip tree is balanced to the insertion delays of
 section 3.2, not to the minimum figures.
 
 6.3 What the Model Leaves Out
@@ -444,15 +450,15 @@ block are not in the model, and the block's own sign-off covers them.
 6.4 Read-Back
 -------------
 
-Each view of run R020 was read back by ``scripts/view_readback.sh`` (``make
+Each view of run R024 was read back by ``scripts/view_readback.sh`` (``make
 readback``, also run by ``make signoff``), from the project's root, in plain
-sessions that source nothing of the flow. In R020 the committed views that
-the script reads are the ones that R020 built. The SDC views were read on
-the routed netlist with the kit's SS Liberty files and the R020 SPEF. The script takes its expected
-figures from the final database.
+sessions that source nothing of the flow. In R024 the committed views that
+the script reads are the ones that R024 built. The SDC views were read on
+the routed netlist with the kit's SS Liberty files and the R024 SPEF. The
+script takes its expected figures from the final database.
 
 =======================  =========================================  ================================
-View                     Command                                    Result (R020)
+View                     Command                                    Result (R024)
 =======================  =========================================  ================================
 each Liberty file        sta: read_liberty FILE                     no warning, one cell, 36 ports
                                                                     with 603 signal bits, as the
@@ -466,48 +472,48 @@ each SDC file            sta: read_liberty, read_verilog,           read without
                          read_sdc FILE, check_setup -verbose
 =======================  =========================================  ================================
 
-check_setup reports on R020, and the script does not judge:
+check_setup reports on R024, and the script does not judge:
 
 * in func and capture, the two resets without an input delay, since they
   carry a bound of one core period instead;
-* in func and capture, 48 unclocked register clock pins, those of the spare
+* in func and capture, 52 unclocked register clock pins, those of the spare
   flops, which are tied low;
-* in func and capture, 7,707 and 7,600 register clock pins with multiple
-  clocks. In func on R011, ``all_registers -clock tclk`` returned 7,707
-  registers, the same count, while ``get_property clocks`` gave one clock at
-  each pin sampled (clk_core, clk_line or hclk, and clk_core alone at the OCC
-  output), and ``report_checks -path_group tclk`` found no path. This points
-  to structural searches that follow tclk through the tclk inputs of the OCC
-  output gates and the hclk mux, which the mode's case analysis closes for
-  timing. It was not traced further. The sign-off command's clock and
-  constraint checks pass;
-* in shift, 72 unclocked register clock pins, those of the 24 OCC control
-  registers, whose fast clocks are held at 0 there, and of the 48 spare
+* in func and capture, 7,889 and 7,781 register clock pins with multiple
+  clocks. In func on R024, ``all_registers -clock tclk`` returned 7,889
+  registers, the same count, while ``get_property clocks`` gave exactly one
+  clock at each of their clock pins (clk_core at 7,542, clk_line at 239 and
+  hclk at 108), and ``report_checks -path_group tclk`` found no path. This
+  points to structural searches that follow tclk through the tclk inputs of
+  the OCC output gates and the hclk mux, which the mode's case analysis
+  closes for timing. It was not traced further. The sign-off command's clock
+  and constraint checks pass;
+* in shift, 76 unclocked register clock pins, those of the 24 OCC control
+  registers, whose fast clocks are held at 0 there, and of the 52 spare
   flops;
-* in shift, 12,645 unconstrained endpoints. With scan_en held at 1, OpenSTA
+* in shift, 11,007 unconstrained endpoints. With scan_en held at 1, OpenSTA
   passes no clock edge through the clock gates, so the registers behind them
   go untimed in a plain session. The sign-off command times them.
 
 Each SDC view was then timed at SS, and its worst slack is compared below
-with the slack check of the sign-off command on R020 (``signoff run
-signoff/joliet_cix.toml --only slack``). The script fails if func or capture
-differ by more than 0.5 ps.
+with the slack check of R024's sign-off run. The script fails if func or
+capture differ by more than 0.5 ps.
 
 =======  ===============  ===============  ===============  ===============
 Mode     Setup, view      Setup, sign-off  Hold, view       Hold, sign-off
 =======  ===============  ===============  ===============  ===============
-func     +13.8 ps         +13.8 ps         +26.8 ps         +26.8 ps
-capture  +13.8 ps         +13.8 ps         +26.8 ps         +26.8 ps
-shift    +4788.2 ps       +4763.2 ps       +55.4 ps         +26.8 ps
+func     +7.8 ps          +7.8 ps          +25.0 ps         +25.0 ps
+capture  +7.8 ps          +7.8 ps          +25.0 ps         +25.0 ps
+shift    +4661.4 ps       +4640.3 ps       +54.8 ps         +25.0 ps
 =======  ===============  ===============  ===============  ===============
 
-The shift view of R020 counts every budget from
-u_response_fifo.claim_pointer[3]_reg/CLK, the reference pin that
-the view's session resolved for the mean tclk arrival with scan_en held at 1,
+The shift view of R024 counts every budget from
+u_response_fifo.read_pointer_core[4]_reg/CLK, the reference pin that the
+view's session resolved for the mean tclk arrival with scan_en held at 1,
 which leaves the gated registers out of the mean (R011 record). The sign-off
-command resolves a later pin and times the registers behind the clock gates,
-so the view's shift figures differ from the sign-off's, by 28.6 ps for hold
-at SS in R020, and are not a sign-off.
+command resolves another pin (u_response_fifo.entries[7][19]_reg/CLK in
+R024) and times the registers behind the clock gates, so the view's shift
+figures differ from the sign-off's, by 29.8 ps for hold at SS in R024, and
+are not a sign-off.
 
 Each SDC view states its units (ps and fF) on its second line and sources no
 other file. It names the block's internal pins as reference pins and for case
@@ -539,34 +545,35 @@ capture  1          0        clk_core or clk_line through its OCC, one
 
 The block has 16 chains, each in one clock domain, as listed below. Chain n
 runs from scan_in[n] to scan_out[n]. The OCC registers, the reset
-synchronizer flops and the 48 spare flops are in no chain. The lengths were
-traced on the final database of R020 by ``scripts/check_floorplan.tcl``.
+synchronizer flops and the 52 spare flops are in no chain. The lengths were
+traced on the final database of R024 by ``scripts/check_floorplan.tcl``.
 
 =====  ========  ==============  ===========  ============
-Chain  Domain    Length (R020)   Input        Output
+Chain  Domain    Length (R024)   Input        Output
 =====  ========  ==============  ===========  ============
 0      clk_line  235             scan_in[0]   scan_out[0]
-1      clk_core  523             scan_in[1]   scan_out[1]
-2      clk_core  524             scan_in[2]   scan_out[2]
-3      clk_core  524             scan_in[3]   scan_out[3]
-4      clk_core  524             scan_in[4]   scan_out[4]
-5      hclk      105             scan_in[5]   scan_out[5]
-6      clk_core  524             scan_in[6]   scan_out[6]
-7      clk_core  524             scan_in[7]   scan_out[7]
-8      clk_core  524             scan_in[8]   scan_out[8]
-9      clk_core  524             scan_in[9]   scan_out[9]
-10     clk_core  524             scan_in[10]  scan_out[10]
-11     clk_core  524             scan_in[11]  scan_out[11]
-12     clk_core  524             scan_in[12]  scan_out[12]
-13     clk_core  524             scan_in[13]  scan_out[13]
-14     clk_core  524             scan_in[14]  scan_out[14]
-15     clk_core  524             scan_in[15]  scan_out[15]
+1      clk_core  536             scan_in[1]   scan_out[1]
+2      clk_core  537             scan_in[2]   scan_out[2]
+3      clk_core  537             scan_in[3]   scan_out[3]
+4      clk_core  537             scan_in[4]   scan_out[4]
+5      clk_core  537             scan_in[5]   scan_out[5]
+6      hclk      106             scan_in[6]   scan_out[6]
+7      clk_core  537             scan_in[7]   scan_out[7]
+8      clk_core  537             scan_in[8]   scan_out[8]
+9      clk_core  536             scan_in[9]   scan_out[9]
+10     clk_core  537             scan_in[10]  scan_out[10]
+11     clk_core  537             scan_in[11]  scan_out[11]
+12     clk_core  537             scan_in[12]  scan_out[12]
+13     clk_core  537             scan_in[13]  scan_out[13]
+14     clk_core  537             scan_in[14]  scan_out[14]
+15     clk_core  537             scan_in[15]  scan_out[15]
 =====  ========  ==============  ===========  ============
 
-A full load or unload takes 524 tclk cycles in R020, 5.24 us at 10 ns. The
+A full load or unload takes 537 tclk cycles in R024, 5.37 us at 10 ns. The
 chains are stitched after global placement, so the number of the hclk chain
-follows the placement. It is chain 5 in R020 and was chain 6 in R011, so the
-test program must take the chain map of the released netlist.
+follows the placement. It is chain 6 in R024, was chain 5 in release 1.2
+(R020) and chain 6 in R011, so the test program must take the chain map of
+the netlist that it tests.
 
 7.3 OCC Programming
 -------------------
@@ -604,7 +611,7 @@ Step  Action
 1     Raise test_mode with tclk low, and wait at least 20 ns before
       the first tclk pulse, while the fast side of each OCC stops.
 2     Raise scan_en, set the test_occ inputs, and shift as many tclk
-      cycles as the longest chain has flops (524 in R020).
+      cycles as the longest chain has flops (537 in R024).
 3     For a fast capture, drop scan_en with tclk low and keep tclk
       low. The pulses end within 8 cycles of the slower fast clock
       (10.24 ns).
@@ -620,59 +627,62 @@ Step  Action
 7.5 Test-Mode Timing
 --------------------
 
-The test modes meet every slack check of the sign-off command on R020 at SS,
+The test modes meet every slack check of the sign-off command on R024 at SS,
 TT and FF, with the OCC enables held by case analysis. Their worst slacks are
 listed below. The hold of scan_in is checked in shift only, because scan_en
 is held low in func and capture, so no scan flop selects its SI pin.
 
 ==========================  ==========================  =====================================
-Item                        Slack (R020)                Note
+Item                        Slack (R024)                Note
 ==========================  ==========================  =====================================
-setup, shift                +4763.2 ps at SS            10 ns tclk, 4.0 ns port budgets
-hold, shift                 +26.8 / +18.5 / +7.2 ps     SS / TT / FF
-setup, capture              +13.8 ps at SS              the func paths
-hold, capture               +26.8 / +16.9 / +7.2 ps     SS / TT / FF
-removal                     +37.8 ps at FF              shift, the least of the three corners
-output hold                 +10.8 ps at FF              shift, resp_data[20]
+setup, shift                +4640.3 ps at SS            10 ns tclk, 4.0 ns port budgets
+hold, shift                 +25.0 / +18.4 / +10.0 ps    SS / TT / FF
+setup, capture              +7.8 ps at SS               the func paths
+hold, capture               +25.0 / +18.4 / +10.0 ps    SS / TT / FF
+removal                     +41.2 ps at FF              shift, the least of the three corners
+output hold                 +10.4 ps at FF              shift, hrdata[9]
 ==========================  ==========================  =====================================
 
-The worst setup path in func and capture runs in the bucket loop, from the
-compared tag (u_bucket_engine.c_tag) to the enable of a clock gate, which
-sees its clock one stage ahead of the registers. The least margin of the
-block is the hold of +7.2 ps at FF in every mode, from a register of the
-insert window (u_bucket_engine.u_window.entry_bucket[0][296]) to the write
-data input wd_in[40] of the bank 3 macro. Its hold requirement comes from
-the macro's typical-only view, so this figure is an estimate.
+The worst setup path in func and capture runs in the seed-change flush, from
+the read data of the bank 0 macro (rd_out[63]) through the selection of the
+set's heads to a register of the second record of a pair
+(evict_second_data[12]). It starts at a macro output, whose timing rests on
+the macro's typical-only view, so this figure is an estimate. The least
+margin of the block is the hold of +10.0 ps at FF in every mode, on the scan
+path from u_index_builder.level2_promotion_entry[69] to the scan input of
+level2_promotion_entry[71]. That path joins two registers and passes no
+macro.
 
 
 8 Verification Status
 =====================
 
-The checks below were run by R020's sign-off, the release run, or were not
-run. That run passed every check that applied (30 passed).
+The checks below were run by R024's sign-off, or were not run. That run
+passed every check that applied (29 passed). It was not a release run, so the
+release bars were not applied.
 
 ==============================  ===============  =====================================================
 Check                           Run              Result and limits of the check
 ==============================  ===============  =====================================================
-DRC                             sampled          Clean in R020 on the 77 of 384 windows that the
-                                                 sign-off command drew. 48,816 markers of 16 rules
+DRC                             sampled          Clean in R024 on the 77 of 384 windows that the
+                                                 sign-off command drew. 49,284 markers of 16 rules
                                                  that stock blocks break too are not judged. The
                                                  rest of the die is unchecked.
-LVS                             connectivity     Pass in R020. The kit has no LVS deck, so the GDS
+LVS                             connectivity     Pass in R024. The kit has no LVS deck, so the GDS
                                                  metal was traced to the cell pins and no device was
                                                  extracted. The macros are black boxes.
 antenna                         not run          The kit has no antenna rules.
-setup and hold                  yes              Pass in R020 in func, shift and capture at SS, TT
+setup and hold                  yes              Pass in R024 in func, shift and capture at SS, TT
                                                  and FF, as in sections 2.1 and 7.5. Paths through
                                                  the macros are estimates.
-slew and capacitance            yes              Pass in R020. No pin is over its limit at any
-                                                 corner, and the worst slew is 261.8 ps at SS
+slew and capacitance            yes              Pass in R024. No pin is over its limit at any
+                                                 corner, and the worst slew is 276.2 ps at SS
                                                  against 320 ps.
-power and IR drop               yes              Estimates in R020, since the macro power rests on
+power and IR drop               yes              Estimates in R024, since the macro power rests on
                                                  the kit views and the allowance.
-view read-back                  yes              Pass in R020, section 6.4.
-committed views against built   yes              Pass in R020 on all seven views.
-locked files                    yes              Pass in R020.
+view read-back                  yes              Pass in R024, section 6.4.
+committed views against built   yes              Pass in R024 on all seven views.
+locked files                    yes              Pass in R024.
 chip timing with the model      not run          No top has read the model against a flat netlist of
                                                  the four instances.
 ==============================  ===============  =====================================================
