@@ -778,15 +778,17 @@ sign-off command's frozen check.
 6.6 ECO Round
 -------------
 
-The routed block is extracted, and one scripted ECO round repairs what the
-extracted parasitics show. The round starts from the routed database with the
+The routed block is extracted, and a scripted ECO round repairs what the
+extracted parasitics show. The round runs twice, the second time on the
+extraction of the first, since the repair times the nets that it changes
+without their wires. Each round starts from the routed database with the
 fill removed, runs the shift hold repair in a session with the shift
 constraints, then sizes clock drivers whose register pins approach the clock
 slew limit at TT, and repairs slew, setup and hold at SS and FF. New and
 changed cells are legalized with every other cell locked. The nets whose pins
 changed, and the signal nets of the cells round them, lose their wires and are
 routed again by incremental global routing and detailed routing. Fill is then
-placed again, and the final database is extracted.
+placed again, and the database is extracted.
 
 A change of function after release is made as a metal-only ECO on the
 released database. Its script rewires spare cells and tie cells and reroutes

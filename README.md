@@ -280,6 +280,10 @@ clock-routes` reports the routed length and layers of every clock tree net
 descriptor FIFO nets and the slack through the FIFO pins, at global route and
 routed (`scripts/fifo_net_report.tcl`); neither has a limit.
 
+Every ECO of the block is the flow's scripted round (`flow/lib/eco.tcl`,
+run twice since commit b4dba1d), so no ECO script or metal patch of an
+earlier layout stands outside the flow.
+
 `make ci` also runs the spare-cell report on the placed database (`make
 spare-cells`). Other targets: `make bench`, `make mutants`, `make coverage`, `make function`,
 `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
