@@ -1,9 +1,9 @@
 .. =============================================================================
-.. r024_second_eco_round.rst    Second ECO round, block signed off
+.. r024_second_eco_round.rst    Second ECO round, block signed off, clean rebuild
 .. =============================================================================
 
-R024: Second ECO Round
-======================
+R024 and R025: Second ECO Round, Clean Rebuild
+==============================================
 
 R024 is R023's build (flow of commit e896b05 through the first ECO round)
 with the flow of commit b4dba1d, which runs the scripted ECO round a second
@@ -99,6 +99,20 @@ read-back of the committed views among them::
 input made from R024's databases, and every script failed as it should::
 
    NEGATIVES PASS: 15 of 15 cases
+
+R025: Clean Rebuild
+-------------------
+
+R025 is ``make views gds`` from a fresh clone of commit 79dbae9 (R024's
+flow with its records) with an empty build folder, at the pinned 14
+threads on the same machine, 87 minutes from synthesis to the GDS. It
+rebuilt R024's final database, DEF, routed netlist and all seven views byte
+for byte, and every intermediate database that was compared (synthesized
+netlist, repaired placement, tree, global route, detailed route, both ECO
+rounds) was equal as well. The SPEF files differ only in their ``*DATE``
+line. The GDS differs only in the dates of its 161 library and structure
+headers: with those dates zeroed, both files give the same MD5 sum. The
+sign-off command was not run on R025, whose database and views are R024's.
 
 Figures
 -------

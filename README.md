@@ -13,8 +13,9 @@ macros, full scan and two on-chip clock controllers.
 The current block is run R024, the flow of commit b4dba1d, and it is signed
 off: its sign-off ended in SIGNOFF PASS in func, shift and capture at SS, TT
 and FF (`runs/r024_second_eco_round.rst`), every own script passed, and the
-views in `views/` are R024's. It carries three repairs to the RTL of release
-1.2 (commit a195f72), each shown at the ports and each with a bench test
+views in `views/` are R024's. A clean rebuild from a fresh clone (R025)
+gave R024's database, netlist, DEF and views byte for byte. It carries
+three repairs to the RTL of release 1.2 (commit a195f72), each shown at the ports and each with a bench test
 that fails on release 1.2: a SEED write that reached the core in the cycle
 of the segment end's seed load was lost, a SEED write or ROLLOVER after
 hresetn alone replaced the core's SEGMENT_PAGES with 0xFFFF, and the
@@ -255,9 +256,9 @@ simulation. Every flow stage runs at 14 threads, the count pinned in
 `flow/flow.mk` since R018 (runs up to R017 were made at 8).
 
 `make signoff` builds the routed GDS and the hand-off views from a clean
-checkout (123 minutes of flow at 14 threads in R018 on one 15-core machine
-at 2.0 GHz, where R017 took about 170 minutes at 8; the second ECO round
-and its extraction, added after R023, took 24 minutes more in R024), runs the full sign-off
+checkout (87 minutes of flow from synthesis to the GDS at 14 threads in
+R025, with both ECO rounds, on one 15-core machine; R018 took 123 minutes
+there with one round, and R017 about 170 at 8 threads), runs the full sign-off
 command (about 16 minutes at `CORES=14`), and
 then the own scripts: floorplan check, clock skew and insertion at SS, TT and
 FF and the cells of the clock network (tree cells, clock gates and clock
