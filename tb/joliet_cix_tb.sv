@@ -2715,6 +2715,22 @@ module joliet_cix_tb;
 
             note("seed: SEED write against the end of a flushing segment end");
             run_seed_against_apply();
+
+            // One head in every set, way 0 of bank 0
+            note("seed: stop at a seed change with one head in every set");
+            quiet_core_reset();
+            for (int set = 0; set < TABLE_SETS; set++)
+                send(flow_at(0, set, 3000 + set));
+            wait_answered(40000.0);
+
+            // The filling segment is closed first, so that its leaf page is
+            // not among the beats that the measured segment end still sends.
+            rollover();
+            set_seed(random.next32());
+            wait_config_taken();
+            rollover_with_backlog("seed: one head in every set", 1);
+            if (flush_records.size() != TABLE_SETS)
+                fail($sformatf("seed: one head in every set: %0d flush records at the port", flush_records.size()));
         endtask
 
         // =====================================================================

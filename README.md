@@ -88,18 +88,19 @@ so both stand as survivors.
 
 ## Known weaknesses
 
-- Interface section 7.8 budgets a seed-change flush one cycle a set and one
+- Interface section 7.8 is not met for every table, a listed miss
+  (`signoff/pending`). It budgets a seed-change flush one cycle a set and one
   a beat of two records. The flush takes one read a set, one more read for
   every two heads past the first two, and one write for a set that held a
   head, which is half a cycle more than the budget for every set with an odd
-  number of heads. The fixed parts of the bound leave about 60 cycles for
-  it, so a table in which most of the 256 sets hold one head each stops FIFO
-  reads for about 540 cycles against a bound of about 470. The bench measures
-  a full, a near-empty and a page-count table, which meet the bound
-  (`runs/r021_rtl_repairs.rst`), and not that pattern. Clearing a set
-  without a write cycle would need state for each of the 1,024 buckets
-  outside the banks, about 1.7 points of starting utilization that the
-  frozen outline does not leave.
+  number of heads. The last step of bench run seed puts one head in every set
+  and measures a stop of at least 525 core cycles against a bound of 479, so
+  run seed fails there; its other steps (a full, a near-empty and a
+  page-count table, `runs/r021_rtl_repairs.rst`) meet the bound. Clearing a
+  set without a write cycle needs state for each of the 1,024 buckets
+  outside the banks, about 1.7 points of starting utilization on the frozen
+  outline. The step was added after R024's sign-off, whose bench did not
+  hold it.
 - The page model in `model/page_ownership.m` sends one flush record a step,
   where the design sends two a cycle; with pairs the cut-down model
   deadlocked at 4 slots and ran past its time limit at 5 (specification
