@@ -1,9 +1,9 @@
 .. =============================================================================
-.. r024_second_eco_round.rst    Second ECO round, block signed off, clean rebuild
+.. r024_second_eco_round.rst    Second ECO round, clean rebuild, flush bound
 .. =============================================================================
 
-R024 and R025: Second ECO Round, Clean Rebuild
-==============================================
+R024 to R026: Second ECO Round, Clean Rebuild, Flush Bound
+==========================================================
 
 R024 is R023's build (flow of commit e896b05 through the first ECO round)
 with the flow of commit b4dba1d, which runs the scripted ECO round a second
@@ -114,6 +114,41 @@ line. The GDS differs only in the dates of its 161 library and structure
 headers: with those dates zeroed, both files give the same MD5 sum. The
 sign-off command was not run on R025, whose database and views are R024's.
 
+R026: One Head in Every Set
+---------------------------
+
+The README listed, from reasoning, that the seed-change flush misses the
+stop bound of interface section 7.8 on a table in which most sets hold one
+head. Commit 9acab5f adds that case as the last step of bench run seed: from
+a core reset, one flow in each of the 256 sets (way 0 of bank 0), a
+ROLLOVER that closes the filling segment, a SEED write, and a ROLLOVER with
+a backlog of descriptors and m_axis_tready high. The step fails on the RTL::
+
+   BENCH FAIL 62840.170 ns: seed: one head in every set: FIFO reads stopped
+   for at least 525 core cycles, above the bound of 479
+
+The bound is 20 (INSERT_WINDOW + 8) + 139 beats (128 of flush records, 11 of
+the backlog's pages) + 256 + 64. The flush spends a read and a clearing write
+on every set that holds a head; a trial with two heads in every set stopped
+for the same 525 cycles against a bound of 607 and passed. The step's count
+check was seen to fail with a second head in set 0 (257 flush records). The
+first version of the step filled the table in the measured segment itself;
+its 128 leaf beats raised the bound to 607 and the step passed, so the
+filling segment is now closed first.
+
+R026 is ``make signoff CORES=14`` on R024's database with that bench. The
+failing run also stops the coverage and mutant checks, which need every run
+to pass, and fails the same step at gate level; all of them stand in
+``signoff/pending``::
+
+   OPEN  bench        17 of 18 items passed
+   OPEN  gatesim      22 of 24 items passed
+   OPEN  coverage     1 of 2 items passed
+   OPEN  mutants      0 of 1 items passed
+   SIGNOFF OPEN joliet_cix (not signed off): 26 passed; open: bench, coverage, mutants, gatesim
+
+Every other check passed with R024's figures, the record check among them.
+
 Figures
 -------
 
@@ -142,6 +177,6 @@ Not Checked
 -----------
 
 The Murphi page model keeps one flush record a step (specification section
-9.3) and was not rerun. The flush bound is tested at three segment ends and
-not for every table pattern (README, Known weaknesses). No release was made
-from R024.
+9.3) and was not rerun. The flush bound is tested at four segment ends and
+fails at one of them (R026); other table patterns are not tested. No release
+was made from R024.

@@ -42,6 +42,7 @@ R022   a195f72  views           -4.9    -17    +7.8   0         0    --         
 R023   e896b05  sign-off        -2.3    -3     +8.1   0         0    3,869      35,131.4 (6,285.0)  r021_rtl_repairs.rst
 R024   b4dba1d  sign-off        +7.8    0      +10.0  0         0    3,901      35,131.4 (6,288.2)  r024_second_eco_round.rst
 R025   79dbae9  views           +7.8    0      +10.0  0         0    3,901      35,131.4 (6,288.2)  r024_second_eco_round.rst
+R026   9acab5f  sign-off        +7.8    0      +10.0  0         0    3,901      35,131.4 (6,288.2)  r024_second_eco_round.rst
 =====  =======  ==============  ======  =====  =====  ========  ===  =========  ==================  =========================
 
 R012 ran commit 82141a7 with one change to ``flow/lib/test_hold.tcl`` that
@@ -76,7 +77,9 @@ R024 is R023's build through the first ECO round with the flow of b4dba1d,
 which runs the round a second time on the extraction of the first; its
 sign-off ended in SIGNOFF PASS. R025 is ``make views gds`` from a fresh clone of
 79dbae9 with an empty build folder, which rebuilt R024's database, netlist,
-DEF and views byte for byte.
+DEF and views byte for byte. R026 is the sign-off of R024's database with
+the bench step of 9acab5f, which fails interface section 7.8 with one head
+in every set; it ended in SIGNOFF OPEN.
 
 RTL Freeze
 ----------

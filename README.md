@@ -10,10 +10,16 @@ macros, full scan and two on-chip clock controllers.
 
 <img src="runs/r024_routed.png" width="480" alt="Routed Joliet-CIX, run R024">
 
-The current block is run R024, the flow of commit b4dba1d, and it is signed
-off: its sign-off ended in SIGNOFF PASS in func, shift and capture at SS, TT
-and FF (`runs/r024_second_eco_round.rst`), every own script passed, and the
-views in `views/` are R024's. A clean rebuild from a fresh clone (R025)
+The current block is run R024, the flow of commit b4dba1d. Its sign-off
+(bench of commit 5f0db2f) ended in SIGNOFF PASS in func, shift and capture at
+SS, TT and FF (`runs/r024_second_eco_round.rst`), every own script passed,
+and the views in `views/` are R024's. The block is **not signed off** with
+the current bench: a step added to bench run seed since then (commit
+9acab5f) puts one head in every set and shows a seed-change stop of at least
+525 core cycles against the bound of 479 of interface section 7.8, so the
+same database now ends in SIGNOFF OPEN (R026), with the bench, gate-level,
+coverage and mutant items that the failing run blocks listed in
+`signoff/pending` (Known weaknesses). A clean rebuild from a fresh clone (R025)
 gave R024's database, netlist, DEF and views byte for byte. It carries
 three repairs to the RTL of release 1.2 (commit a195f72), each shown at the ports and each with a bench test
 that fails on release 1.2: a SEED write that reached the core in the cycle
@@ -58,7 +64,7 @@ from the own scripts that `make signoff` ran after it.
 | OCC output gates in func, capture and shift | 0 ps with the clock uncertainty | least +9.2 ps, tclk-side hold at FF in shift (`scripts/occ_gating_report.tcl`) | R024, b4dba1d |
 | Core cycles per descriptor, random flows | at most 1.5 | 1.206 (bench `+test=workload`) | R024, b4dba1d |
 | FIFO read to response FIFO | at most 8 core cycles | 6 (RTL assertion on in every run) | R024, b4dba1d |
-| FIFO read stop at a seed-change segment end | interface 7.8 | full table 1,296 cycles against 1,382, page-count end 337 against 645, near-empty 287 against 360 (bench `+test=seed`, at the ports) | RTL of a195f72 |
+| FIFO read stop at a seed-change segment end | interface 7.8 | full table 1,296 cycles against 1,382, page-count end 337 against 645, near-empty 287 against 360; **one head in every set at least 525 against 479, not met** (bench `+test=seed`, at the ports) | RTL of a195f72, bench of 9acab5f |
 | Placed cells | about 50,000 | 42,175: 36,113 logic, 3,901 hold, 598 port, 835 clock tree, 728 spare, and 5,666 taps | R024, b4dba1d |
 | Spare cells | about 2% of the logic | 728 in 52 groups of 14, all untouched (`scripts/spare_cell_report.tcl`) | R024, b4dba1d |
 | Starting utilization, aspect | 56%, 1.6:1 | 56.55% after scan swap, 1.599 | R024, b4dba1d |
@@ -70,7 +76,7 @@ from the own scripts that `make signoff` ran after it.
 | Static IR drop, sign-off | 3% per rail | VDD 2.57%, VSS 2.43%, at 80.9 mW, both at the low FIFO macro | R024, b4dba1d |
 | Static IR drop, flow analysis | 3% per rail | VDD 1.49%, VSS 1.57% | R024, b4dba1d |
 | Routing, DRC, LVS | clean | 0 router violations; DRC passes on the 77 of 384 windows that the command sampled; LVS (traced connectivity, no ASAP7 deck) passes | R024, b4dba1d |
-| Mutants caught, coverage | 26 of 30, 14 of 20; 90% lines and branches | by the design's bench alone, which binds at a release: 27 of 30, 18 of 20; 99.5% lines, 98.7% branches (30 of 30 and 100% with the OCC, scan and reset benches) | R024, b4dba1d |
+| Mutants caught, coverage | 26 of 30, 14 of 20; 90% lines and branches | by the design's bench alone, which binds at a release: 27 of 30, 18 of 20; 99.5% lines, 98.7% branches (30 of 30 and 100% with the OCC, scan and reset benches); not measured since 9acab5f, as both need every bench run to pass | R024, b4dba1d |
 
 Timing through the RAMs rests on their typical-only views, derated 10%, so
 those figures are estimates. Three mutants of the test-mode logic survive
