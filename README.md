@@ -252,7 +252,9 @@ Debian's `rumur`.
 
     make ci
 
-This runs `signoff run signoff/joliet_cix.toml --only lock,design,bench,coverage,mutants`,
+This runs `signoff run signoff/joliet_cix.toml --only lock,design,bench,coverage,mutants`
+(open on bench, coverage and mutants while run seed fails its last step, as
+`signoff/pending` lists),
 the flow from synthesis through repaired placement (it fails on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an unconnected
 supply), `signoff run --early` on the placed database,
