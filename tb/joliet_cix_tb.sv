@@ -784,10 +784,13 @@ module joliet_cix_tb;
     // Insert window of the default build
     localparam int INSERT_WINDOW = 12;
 
-    // Parts of the FIFO read stop at a segment end, in clk_core cycles
-    localparam int STOP_LANDING = INSERT_WINDOW + 8;
-    localparam int STOP_FLUSH   = 256;
-    localparam int STOP_CONTROL = 64;
+    // Parts of the FIFO read stop at a segment end, in clk_core cycles. The
+    // flush of a seed change is given 256 set reads and clears, and half a
+    // cycle more for each set that holds an odd number of heads.
+    localparam int  STOP_LANDING = INSERT_WINDOW + 8;
+    localparam int  STOP_FLUSH   = 256;
+    localparam real STOP_ODD_SET = 0.5;
+    localparam int  STOP_CONTROL = 64;
 
     // The ports do not show when a segment end starts or when a read
     // resumes. A configuration write is taken as reaching the core at most 5
@@ -2379,15 +2382,31 @@ module joliet_cix_tb;
             flush_recording = 0;
         endfunction
 
+        // Sets with an odd number of heads among the flush records that the
+        // model logged from index first on. The log is read rather than the
+        // table at a quiet point, because inserts change the table up to a
+        // page-count end.
+        function int odd_head_sets(input int first);
+            bit odd [TABLE_SETS];
+            int count;
+
+            for (int k = first; k < model.flush_log.size(); k++)
+                odd[model.flush_log[k][71:64]] ^= 1'b1;
+            count = 0;
+            foreach (odd[set])
+                count += int'(odd[set]);
+            return count;
+        endfunction
+
         // The stop measured here can only be shorter than the real one. The
         // segment-end event lies between event_earliest and event_latest, and
         // beats and ready-low cycles are counted from event_earliest.
         function void check_stop(input string what, input real event_earliest, input real event_latest,
-                                 input real answered, input bit seed_change);
+                                 input real answered, input bit seed_change, input int odd_sets);
             real stop;
             int  beats;
             int  ready_low;
-            int  bound;
+            real bound;
 
             stop = (answered - real'(ANSWER_LINE_CYCLES) * LINE_PERIOD - real'(ANSWER_CORE_CYCLES) * core_period
                     - event_latest) / core_period;
@@ -2399,11 +2418,14 @@ module joliet_cix_tb;
             foreach (ready_low_times[k])
                 if (ready_low_times[k] > event_earliest && ready_low_times[k] <= answered)
                     ready_low++;
-            bound = STOP_LANDING + beats + (seed_change ? STOP_FLUSH : 0) + STOP_CONTROL + ready_low;
-            note($sformatf("%s: FIFO reads stopped for at least %0.0f core cycles, bound %0d with %0d beats",
-                           what, stop, bound, beats));
-            if (stop > real'(bound))
-                fail($sformatf("%s: FIFO reads stopped for at least %0.0f core cycles, above the bound of %0d",
+            bound = real'(STOP_LANDING + beats + STOP_CONTROL + ready_low);
+            if (seed_change)
+                bound += real'(STOP_FLUSH) + STOP_ODD_SET * real'(odd_sets);
+            note($sformatf("%s: FIFO reads stopped for at least %0.0f core cycles, bound %0.1f with %0d beats%s",
+                           what, stop, bound, beats,
+                           seed_change ? $sformatf(" and %0d odd sets", odd_sets) : ""));
+            if (stop > bound)
+                fail($sformatf("%s: FIFO reads stopped for at least %0.0f core cycles, above the bound of %0.1f",
                                what, stop, bound));
         endfunction
 
@@ -2437,6 +2459,7 @@ module joliet_cix_tb;
             logic [31:0] inserted;
             longint      first;
             longint      flushed;
+            int          logged;
             real         written;
             bit          seed_change;
             int          next;
@@ -2445,6 +2468,7 @@ module joliet_cix_tb;
             wait_egress_drained(40000.0);
             seed_change = model.seed_pending;
             flushed     = model.count_flush_records;
+            logged      = model.flush_log.size();
             first       = model.count_descriptors;
             start_stop_record();
             resp_ready_stall = 1;
@@ -2467,7 +2491,7 @@ module joliet_cix_tb;
                 return;
             end
             check_stop(what, written, written + real'(CONFIG_CORE_CYCLES) * core_period, response_times[next],
-                       seed_change);
+                       seed_change, odd_head_sets(logged));
             if (seed_change)
                 check_flush_records(what, model.count_flush_records - flushed);
         endtask
@@ -2615,6 +2639,7 @@ module joliet_cix_tb;
             int          records;
             int          last;
             longint      flushed;
+            int          logged;
             logic [31:0] key_a;
             logic [31:0] key_b;
             logic [31:0] status;
@@ -2671,6 +2696,7 @@ module joliet_cix_tb;
                 flow_pool[k] = flow_at(k % 4, k / 4, 7 + k);
             last    = 511 - model.leaf_entries.size();
             flushed = model.count_flush_records;
+            logged  = model.flush_log.size();
             start_stop_record();
             send_random(1200);
             while (model.leaf_entries.size() < 100)
@@ -2688,7 +2714,7 @@ module joliet_cix_tb;
             else
                 check_stop("seed: page-count end", response_times[last] - real'(ANSWER_LINE_CYCLES) * LINE_PERIOD
                            - real'(ANSWER_CORE_CYCLES) * core_period, response_times[last], response_times[last + 1],
-                           1);
+                           1, odd_head_sets(logged));
             check_flush_records("seed: page-count end", model.count_flush_records - flushed);
 
             // Two writes before one segment end, then a write of the same value
