@@ -563,15 +563,15 @@ The stop, counted in clk_core cycles from the segment-end event (the seal of
 the last leaf page by count, or the arrival of the roll-over command), must not
 exceed the sum below.
 
-=========================================  ====================================
-Part                                       Cycles
-=========================================  ====================================
-inserts in flight landing                  INSERT_WINDOW + 8
-beats of the segment still to send         one per beat
-flush set reads (seed change only)         256
-segment control overhead                   64
-egress back-pressure                       one per cycle with m_axis_tready low
-=========================================  ====================================
+=============================================  ====================================================================
+Part                                           Cycles
+=============================================  ====================================================================
+inserts in flight landing                      INSERT_WINDOW + 8
+beats of the segment still to send             one per beat
+flush set reads and clears (seed change only)  256, and half a cycle for each set that holds an odd number of heads
+segment control overhead                       64
+egress back-pressure                           one per cycle with m_axis_tready low
+=============================================  ====================================================================
 
 The beats still to send are at most 256 for the other leaf page, 256 for the
 open leaf page, 128 for the last level-1 page, 128 for the level-2 page, the

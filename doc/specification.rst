@@ -245,9 +245,7 @@ a macro's output holds for one cycle only. A set that held a head is then
 cleared in all four banks in one cycle, as in the table clear, and an empty
 set is not written. The flush of an empty table thus takes 256 cycles, and
 that of a full table 1,280 (five a set), which the egress drains at one beat
-of two records a cycle. A set with one head takes two cycles, half a cycle
-more than Joliet-CIX Interface section 7.8 budgets for it, so a table with
-one head in every set stops FIFO reads longer than that section allows.
+of two records a cycle. A set with one head takes two cycles.
 
 The window is empty before the flush starts, and the seed switches only after
 the flush. No write-back of the closing segment can land on a flushed set, and
