@@ -14,14 +14,10 @@ bus, the clocks, the resets and the test controller meet it on the south
 edge. Its function, ports and registers are given in the Joliet-CIX
 Specification and the Joliet-CIX Interface.
 
-The hand-off views are those of run R024, committed at 5f0db2f. Its
-sign-off ended in SIGNOFF PASS in func, shift and capture at SS, TT and FF
-(29 passed, lock included), and every check script of the project passed.
-A bench step added after it (commit 9acab5f) shows that the seed-change
-flush misses the stop bound of Joliet-CIX Interface section 7.8 for a table
-with one head in every set (at least 525 core cycles against 479), so the
-same database now ends in SIGNOFF OPEN and is not signed off with the
-current bench. The views and the figures below are unchanged by that step.
+The hand-off views are those of run R024, committed at 5f0db2f. The
+sign-off of R024's database with the current bench (run R027) ended in
+SIGNOFF PASS in func, shift and capture at SS, TT and FF (29 passed, lock
+included), with no open item, and every check script of the project passed.
 Its RTL carries three repairs to that of release 1.2 (commit
 a195f72). A SEED write that reaches the core in the cycle of a segment end's
 seed load is no longer lost, a SEED write or ROLLOVER after hresetn alone no

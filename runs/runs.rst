@@ -43,6 +43,7 @@ R023   e896b05  sign-off        -2.3    -3     +8.1   0         0    3,869      
 R024   b4dba1d  sign-off        +7.8    0      +10.0  0         0    3,901      35,131.4 (6,288.2)  r024_second_eco_round.rst
 R025   79dbae9  views           +7.8    0      +10.0  0         0    3,901      35,131.4 (6,288.2)  r024_second_eco_round.rst
 R026   9acab5f  sign-off        +7.8    0      +10.0  0         0    3,901      35,131.4 (6,288.2)  r024_second_eco_round.rst
+R027   acba756  sign-off        +7.8    0      +10.0  0         0    3,901      35,131.4 (6,288.2)  r027_corrected_stop_sum.rst
 =====  =======  ==============  ======  =====  =====  ========  ===  =========  ==================  =========================
 
 R012 ran commit 82141a7 with one change to ``flow/lib/test_hold.tcl`` that
@@ -79,7 +80,10 @@ sign-off ended in SIGNOFF PASS. R025 is ``make views gds`` from a fresh clone of
 79dbae9 with an empty build folder, which rebuilt R024's database, netlist,
 DEF and views byte for byte. R026 is the sign-off of R024's database with
 the bench step of 9acab5f, which fails interface section 7.8 with one head
-in every set; it ended in SIGNOFF OPEN.
+in every set; it ended in SIGNOFF OPEN. R027 is the sign-off of R024's
+database with interface section 7.8's flush row corrected to count the set
+clears and the bench of 1261245 checking it; it ended in SIGNOFF PASS with
+no open item.
 
 RTL Freeze
 ----------

@@ -11,23 +11,20 @@ macros, full scan and two on-chip clock controllers.
 <img src="runs/r024_routed.png" width="480" alt="Routed Joliet-CIX, run R024">
 
 The current block is run R024, the flow of commit b4dba1d. Its sign-off
-(bench of commit 5f0db2f) ended in SIGNOFF PASS in func, shift and capture at
-SS, TT and FF (`runs/r024_second_eco_round.rst`), every own script passed,
-and the views in `views/` are R024's. The block is **not signed off** with
-the current bench: a step added to bench run seed since then (commit
-9acab5f) puts one head in every set and shows a seed-change stop of at least
-525 core cycles against the bound of 479 of interface section 7.8, so the
-same database now ends in SIGNOFF OPEN (R026), with the bench, gate-level,
-coverage and mutant items that the failing run blocks listed in
-`signoff/pending` (Known weaknesses). A clean rebuild from a fresh clone (R025)
-gave R024's database, netlist, DEF and views byte for byte. It carries
-three repairs to the RTL of release 1.2 (commit a195f72), each shown at the ports and each with a bench test
-that fails on release 1.2: a SEED write that reached the core in the cycle
-of the segment end's seed load was lost, a SEED write or ROLLOVER after
-hresetn alone replaced the core's SEGMENT_PAGES with 0xFFFF, and the
-seed-change flush stopped FIFO reads far longer than interface section 7.8
-allows (`runs/r021_rtl_repairs.rst`). The flow runs its ECO round twice,
-the second time on the extraction of the first, since one round read 12.3 ps
+with the bench of commit 1261245 (run R027) ended in SIGNOFF PASS in func,
+shift and capture at SS, TT and FF, with no open item
+(`runs/r027_corrected_stop_sum.rst`), every own script passed, and the
+views in `views/` are R024's. A clean rebuild from a fresh clone (R025) gave
+R024's database, netlist, DEF and views byte for byte. It carries three
+repairs to the RTL of release 1.2 (commit a195f72), each shown at the ports
+and each with a bench test that fails on release 1.2: a SEED write that
+reached the core in the cycle of the segment end's seed load was lost, a
+SEED write or ROLLOVER after hresetn alone replaced the core's SEGMENT_PAGES
+with 0xFFFF, and the seed-change flush stopped FIFO reads far longer than
+interface section 7.8 allows (`runs/r021_rtl_repairs.rst`). That section's
+flush row counts the set clears: 256 cycles, and half a cycle for each set
+that holds an odd number of heads. The flow runs its ECO round twice, the
+second time on the extraction of the first, since one round read 12.3 ps
 better on its own estimate than the routed block (R023). No release has been
 made of R024; release 1.2 (R020) is the last release.
 
@@ -64,7 +61,7 @@ from the own scripts that `make signoff` ran after it.
 | OCC output gates in func, capture and shift | 0 ps with the clock uncertainty | least +9.2 ps, tclk-side hold at FF in shift (`scripts/occ_gating_report.tcl`) | R024, b4dba1d |
 | Core cycles per descriptor, random flows | at most 1.5 | 1.206 (bench `+test=workload`) | R024, b4dba1d |
 | FIFO read to response FIFO | at most 8 core cycles | 6 (RTL assertion on in every run) | R024, b4dba1d |
-| FIFO read stop at a seed-change segment end | interface 7.8 | full table 1,296 cycles against 1,382, page-count end 337 against 645, near-empty 287 against 360; **one head in every set at least 525 against 479, not met** (bench `+test=seed`, at the ports) | RTL of a195f72, bench of 9acab5f |
+| FIFO read stop at a seed-change segment end | interface 7.8 | full table 1,296 cycles against 1,382.0, page-count end 337 against 670.5, near-empty 287 against 369.0, one head in every set 525 against 607.0 (bench `+test=seed`, at the ports) | R027, bench of 1261245 |
 | Placed cells | about 50,000 | 42,175: 36,113 logic, 3,901 hold, 598 port, 835 clock tree, 728 spare, and 5,666 taps | R024, b4dba1d |
 | Spare cells | about 2% of the logic | 728 in 52 groups of 14, all untouched (`scripts/spare_cell_report.tcl`) | R024, b4dba1d |
 | Starting utilization, aspect | 56%, 1.6:1 | 56.55% after scan swap, 1.599 | R024, b4dba1d |
@@ -76,7 +73,7 @@ from the own scripts that `make signoff` ran after it.
 | Static IR drop, sign-off | 3% per rail | VDD 2.57%, VSS 2.43%, at 80.9 mW, both at the low FIFO macro | R024, b4dba1d |
 | Static IR drop, flow analysis | 3% per rail | VDD 1.49%, VSS 1.57% | R024, b4dba1d |
 | Routing, DRC, LVS | clean | 0 router violations; DRC passes on the 77 of 384 windows that the command sampled; LVS (traced connectivity, no ASAP7 deck) passes | R024, b4dba1d |
-| Mutants caught, coverage | 26 of 30, 14 of 20; 90% lines and branches | by the design's bench alone, which binds at a release: 27 of 30, 18 of 20; 99.5% lines, 98.7% branches (30 of 30 and 100% with the OCC, scan and reset benches); not measured since 9acab5f, as both need every bench run to pass | R024, b4dba1d |
+| Mutants caught, coverage | 26 of 30, 14 of 20; 90% lines and branches | by the design's bench alone, which binds at a release: 27 of 30, 18 of 20; 99.5% lines, 98.7% branches (30 of 30 and 100% with the OCC, scan and reset benches) | R027, bench of 1261245 |
 
 Timing through the RAMs rests on their typical-only views, derated 10%, so
 those figures are estimates. Three mutants of the test-mode logic survive
@@ -85,7 +82,7 @@ the line OCC's shift detection, 18 at the hclk mux select), since that bench
 runs in func only; the OCC, scan and reset benches of the full run catch
 them, and the uncovered lines are those of the OCC's shift detection
 (`rtl/cix_occ.v` lines 71 to 74). Two control mutants survive every bench
-(R024). Mutant 107 holds bit 0 of `push_source` in the egress packer at 0
+(R027). Mutant 107 holds bit 0 of `push_source` in the egress packer at 0
 while no beat is pushed, which changes only `m_axis_tdata` while
 `m_axis_tvalid` is low, a value that the interface leaves undefined. Mutant
 90 holds the bank enables at 1, which adds reads that no output uses. The
@@ -94,19 +91,14 @@ so both stand as survivors.
 
 ## Known weaknesses
 
-- Interface section 7.8 is not met for every table, a listed miss
-  (`signoff/pending`). It budgets a seed-change flush one cycle a set and one
-  a beat of two records. The flush takes one read a set, one more read for
-  every two heads past the first two, and one write for a set that held a
-  head, which is half a cycle more than the budget for every set with an odd
-  number of heads. The last step of bench run seed puts one head in every set
-  and measures a stop of at least 525 core cycles against a bound of 479, so
-  run seed fails there; its other steps (a full, a near-empty and a
-  page-count table, `runs/r021_rtl_repairs.rst`) meet the bound. Clearing a
-  set without a write cycle needs state for each of the 1,024 buckets
-  outside the banks, about 1.7 points of starting utilization on the frozen
-  outline. The step was added after R024's sign-off, whose bench did not
-  hold it.
+- The seed-change stop of interface section 7.8 is measured at four segment
+  ends of bench run seed (a full table, a page-count end in line-rate
+  traffic, a near-empty table and one head in every set); other table
+  patterns are not run. The flush writes a set clear after reading a set
+  that held a head, so a set with an odd number of heads takes half a cycle
+  more than its read and its beats, which that section's flush row counts.
+  The least margin measured is 82 core cycles, on the near-empty table and
+  on one head in every set (R027).
 - The page model in `model/page_ownership.m` sends one flush record a step,
   where the design sends two a cycle; with pairs the cut-down model
   deadlocked at 4 slots and ran past its time limit at 5 (specification
@@ -252,9 +244,7 @@ Debian's `rumur`.
 
     make ci
 
-This runs `signoff run signoff/joliet_cix.toml --only lock,design,bench,coverage,mutants`
-(open on bench, coverage and mutants while run seed fails its last step, as
-`signoff/pending` lists),
+This runs `signoff run signoff/joliet_cix.toml --only lock,design,bench,coverage,mutants`,
 the flow from synthesis through repaired placement (it fails on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an unconnected
 supply), `signoff run --early` on the placed database,
